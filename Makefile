@@ -4,7 +4,7 @@ THREADS      ?= 4
 BUILD        := build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 LEVELS       := trg_tile inari_trg
-STAGES       := synth floorplan place stitch cts groute route finish
+STAGES       := synth floorplan place stitch cts groute route eco finish
 
 include tools/tools.mk
 
@@ -45,6 +45,7 @@ stitch_inputs    = $(call layout_inputs,$(1),stitch) flow/scripts/scan_stitch.tc
 cts_inputs       = $(call layout_inputs,$(1),cts) scripts/clock_report.tcl
 groute_inputs    = $(call layout_inputs,$(1),groute)
 route_inputs     = $(call layout_inputs,$(1),route)
+eco_inputs       = $(call layout_inputs,$(1),eco)
 finish_inputs    = $(call layout_inputs,$(1),finish) scripts/loop_report.tcl scripts/clock_report.tcl
 
 # Content stamp: rewritten only when the hash of its inputs changes, so a
@@ -78,7 +79,10 @@ $(BUILD)/$(1)/5_1_groute.odb: $(BUILD)/$(1)/4_2_cts.odb $(BUILD)/$(1)/.groute.sh
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_groute.odb $(BUILD)/$(1)/.route.sha
 	$$(call pnr_run,$(1),flow/scripts/route.tcl,5_2_route)
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/.finish.sha
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/.eco.sha
+	$$(call pnr_run,$(1),flow/scripts/eco.tcl,5_3_eco)
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/.finish.sha
 	$$(call pnr_run,$(1),flow/scripts/finish.tcl,6_final)
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb scripts/gds_merge.py $(filter $(BUILD)/%,$(GDS_FILES_$(1)))
@@ -91,13 +95,14 @@ $(1)-stitch: $(BUILD)/$(1)/4_1_stitch.odb
 $(1)-cts: $(BUILD)/$(1)/4_2_cts.odb
 $(1)-groute: $(BUILD)/$(1)/5_1_groute.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 $(1)-scan-check: PNR_ENV = SCAN_CHECK_STAGE=6_final
 $(1)-scan-check: $(BUILD)/$(1)/6_final.odb scripts/scan_check.tcl
 	$$(call pnr_run,$(1),scripts/scan_check.tcl,6_final.scan)
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)
-.PHONY: $(1)-scan-check $(1)-synth $(1)-floorplan $(1)-place $(1)-stitch $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-clean
+.PHONY: $(1)-scan-check $(1)-synth $(1)-floorplan $(1)-place $(1)-stitch $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-clean
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stamp,$(level),$(stage)))))

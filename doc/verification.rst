@@ -75,7 +75,7 @@ left off a chain or a chain that skips one is caught. Lockup latches add no
 shift.
 
 ``run.sh`` takes ``6_final.v`` of the level, or else writes a netlist from its
-latest stitched layout stage (``5_2_route`` back to ``4_1_stitch``). The kit's
+latest stitched layout stage (``5_3_eco`` back to ``4_1_stitch``). The kit's
 cell models are used as they are, without their specify blocks. A chain with
 an odd number of inverters would fail the check, which is what we want,
 since the chains are stitched from ``Q``.
@@ -94,10 +94,11 @@ sessions (two modes, slow and fast) and prints setup and hold WNS and TNS,
 and the worst setup and hold slack of the paths through the tile pins. Any
 negative slack is a miss.
 
-With ``final`` stages the script takes the sign-off extraction of each corner
-(``build/signoff/LEVEL/parasitics/CORNER.spef``) where a sign-off run has
-left one, and the router's ``6_final.spef`` otherwise, which then serves both
-corners. For an earlier stage it writes the netlist and placement-estimated
+With ``final`` stages the script takes the flow's extraction of each level
+at each corner (``6_final.slow.spef``, ``6_final.fast.spef``). The kit's
+extraction rules are nominal, so the flow scales their capacitance by 1.12 at
+the slow corner and 0.88 at the fast one, through the SPEF's capacitance
+unit. For an earlier stage it writes the netlist and placement-estimated
 parasitics from that stage's DEF (``scripts/estimate_parasitics.tcl``). A
 session takes about 100 s.
 

@@ -52,6 +52,37 @@ proc read_views {} {
   }
 }
 
+# The kit's extraction rules are nominal. The slow corner takes 1.12 times
+# their capacitance and the fast corner 0.88, set by each copy's SPEF unit.
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc write_corner_spefs {base} {
+  write_spef $base.spef
+  set in [open $base.spef]
+  set text [read $in]
+  close $in
+  set at [string first "\n*C_UNIT 1 PF\n" $text]
+  if {$at < 0} {
+    error "$base.spef: no capacitance unit of 1 PF"
+  }
+  foreach corner [dict keys $::corner_cap_scale] {
+    set scale [dict get $::corner_cap_scale $corner]
+    set out [open $base.$corner.spef w]
+    puts -nonewline $out [string replace $text [expr {$at + 1}] [expr {$at + 12}] "*C_UNIT $scale PF"]
+    close $out
+  }
+}
+
+proc read_corner_spefs {base} {
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $base.$corner.spef
+    }
+  } else {
+    read_spef $base.[lindex $::corners 0].spef
+  }
+}
+
 proc read_platform_lefs {} {
   foreach file $::lefs {
     read_lef $file

@@ -2,8 +2,8 @@
 # Flat timing of inari_trg across the tile boundary, both modes at the slow
 # and fast corners
 # Usage: flat_timing.sh [TOP_STAGE [TILE_STAGE]]  (final by default)
-# A final stage takes 6_final.v with the sign-off extraction of each corner,
-# or else the router's 6_final.spef. Any other stage (4_2_cts, say) takes a
+# A final stage takes 6_final.v with the flow's extraction at each corner
+# (6_final.CORNER.spef). Any other stage (4_2_cts, say) takes a
 # netlist and placement-estimated parasitics written from that stage's DEF.
 set -u
 
@@ -31,8 +31,7 @@ level_views() {
   if [ "$stage" = final ]; then
     eval "netlist_$level=build/$level/6_final.v"
     for corner in $corners; do
-      local spef=build/signoff/$level/parasitics/$corner.spef
-      [ -s "$spef" ] || spef=build/$level/6_final.spef
+      local spef=build/$level/6_final.$corner.spef
       eval "spef_${level}_$corner=$spef"
     done
   else

@@ -12,7 +12,7 @@ set clock_tree_built 1
 read_sdc constraints/$level/$mode.sdc
 set_wire_values
 set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+read_corner_spefs $build_dir/6_final
 
 set summary [open $build_dir/6_final.$mode.summary.txt w]
 set report [open $build_dir/6_final.$mode.timing.rpt w]

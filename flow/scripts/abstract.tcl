@@ -6,7 +6,7 @@ set source_stage $::env(ABSTRACT_SOURCE)
 set corner [lindex $corners 0]
 
 set before_tree {2_floorplan 3_place 4_1_stitch}
-set routed {5_2_route 6_final}
+set routed {5_2_route 5_3_eco 6_final}
 
 read_views
 read_db $build_dir/$source_stage.odb
@@ -19,7 +19,9 @@ if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {$source_stage in $routed} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_corner_spefs $build_dir/abstract_$corner
+  read_corner_spefs $build_dir/abstract_$corner
 } else {
   estimate_parasitics -placement
 }

@@ -5,7 +5,7 @@ source flow/common.tcl
 source flow/scripts/report.tcl
 source scripts/clock_report.tcl
 set corners {slow fast}
-load_stage 5_2_route
+load_stage 5_3_eco
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -13,8 +13,8 @@ set_propagated_clock [all_clocks]
 run_hook finish_pre
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+write_corner_spefs $build_dir/6_final
+read_corner_spefs $build_dir/6_final
 
 set summary [open $build_dir/6_final.checks.txt w]
 puts $summary "wiring_faults [check_wiring]"

@@ -24,7 +24,7 @@ stitched_netlist() {
     return 0
   fi
   local stage
-  for stage in 5_3_fill 5_2_route 5_1_groute 4_2_cts 4_1_stitch; do
+  for stage in 5_3_eco 5_2_route 5_1_groute 4_2_cts 4_1_stitch; do
     if [ -s "$dir/$stage.def" ]; then
       local out=$build/${name}_$stage.v
       if [ ! "$out" -nt "$dir/$stage.def" ]; then
