@@ -80,17 +80,18 @@ Tile footprints (4 x 577.44 x 1,205.82 um)         2,785,155 um2   abstract
 Area for the top's own cells and SRAMs             1,256,926 um2   layout
 SRAMs (8 x 596.48 x 118.78 um)                     566,800 um2     kit LEF
 Top cells after synthesis, before scan             165,200 um2     synthesis
-Top cells at the floorplan, with scan and ties     204,823 um2     layout
+Top cells at the floorplan, with scan and ties     204,808 um2     layout
 Top utilization at the floorplan (target 62%)      61.4%           layout
-Top utilization placed                             63.1%           layout
+Top utilization routed, with repair and hold       64.8%           layout
 Tile utilization at the floorplan (target 68%)     67.8%           layout
-Tile utilization placed                            70.1%           layout
+Tile utilization routed, with repair and tree      71.8%           layout
 =================================================  ==============  ========
 
 The top's figures include 1,266 tie cells on the SRAMs' unused BIST and
-mask pins. The placed figure adds the buffers of placement repair. Both move
-with the clock tree, and it moves with every change of the top's RTL, so the
-outline is checked again at RTL freeze. The plan's estimate for the top was
+mask pins. The placed figure adds the buffers of placement repair. The routed
+figures add the clock trees, repair and hold buffers. The floorplan figures
+were measured again on the final layouts at the RTL freeze, and the outline
+stands. The plan's estimate for the top was
 0.27 to 0.36 mm2 of cells; the synthesized top is about half of that, which
 is why the outline is set by the tiles' width and not by the top's area.
 

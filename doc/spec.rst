@@ -459,8 +459,9 @@ latch wherever a chain changes clock.
 Floorplan
 =========
 
-The figures below are planned. They are recomputed from the first synthesis
-and fixed at RTL freeze.
+The table below is the plan. The outline that the synthesized RTL needs was
+derived from the first synthesis and is fixed by the RTL freeze (RTL freeze,
+below).
 
 Utilization is defined per level. A tile's is its cells over its core area.
 The top's is its own cells and the SRAMs over its core less the tile
@@ -507,6 +508,36 @@ to the chip. TopMetal1 straps run over the whole outline and drop onto the
 tiles' Metal5 straps, and Metal5 stripes cross the SRAMs' Metal4 supply
 pins. The 2.5% static IR drop is shared out as 1.0% inside a tile and 1.5%
 in the top, because the two drops add.
+
+RTL freeze
+==========
+
+The RTL is frozen at its last change, the register block's commit request
+raised at the edge that transfers the ``COMMIT`` write. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test, and
+it is listed with that reason in the run records.
+
+At the freeze the utilization targets and the 1.6:1 aspect give the outline
+below. The tile's utilization is its cells over its core. The top's is its
+own cells and the SRAMs over its core less the four tile footprints and the
+keep-out. Cell areas are those at the floorplan, with scan flops and tie
+cells, before placement adds repair buffers. The derivation is in the
+floorplan description (The top outline).
+
+=============  ===================  ==========  ======================  =================================  ===========
+Level          Die (um)             Die (mm2)   Core (um)               Cells over area (um2)              Utilization
+=============  ===================  ==========  ======================  =================================  ===========
+``trg_tile``   577.44 x 1,205.82    0.696       569.76 x 1,198.26       462,979 over 682,721 (core)        67.8% (68)
+``inari_trg``  2,566.00 x 1,603.75  4.115       2,557.92 x 1,595.16     771,609 over 1,256,926 (core less  61.4% (62)
+                                                                        tiles and keep-out)
+=============  ===================  ==========  ======================  =================================  ===========
+
+The top's 771,609 um2 are 204,808 um2 of its own cells and 566,801 um2 of
+SRAM (8 x 596.48 x 118.78 um). The area under them is the core of
+4,080,292 um2 less four tile footprints (2,785,155 um2) and the part of the
+200 x 200 um keep-out that lies inside the core, as the floorplan check
+measures it from the rows. The width binds: four tiles, three 7.7 um channels and the
+220 um east band give 2,566 um, and 1.6:1 gives the height.
 
 Reference model
 ===============
