@@ -191,4 +191,14 @@ doc/img/inari_trg_place.png: $(BUILD)/inari_trg/3_place.odb scripts/inari_trg_im
 	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/inari_trg TILE_DIR=$(BUILD)/trg_tile QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -threads $(THREADS) scripts/inari_trg_image.tcl > $(BUILD)/inari_trg/image.log 2>&1
 
-.PHONY: ci signoff flow-gate check-floorplan test-check-floorplan
+# Pictures of the routed levels, cut to 32 colours to keep them small
+IMAGE_WIDTH_trg_tile  := 400
+IMAGE_WIDTH_inari_trg := 1000
+doc/img/%_routed.png: $(BUILD)/%/6_final.odb scripts/routed_image.tcl
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$* TILE_DIR=$(BUILD)/trg_tile \
+	  IMAGE_WIDTH=$(IMAGE_WIDTH_$*) IMAGE=$(BUILD)/$*/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads $(THREADS) scripts/routed_image.tcl > $(BUILD)/$*/routed_image.log 2>&1
+	convert $(BUILD)/$*/6_final.png -colors 32 PNG8:$@
+images: doc/img/trg_tile_routed.png doc/img/inari_trg_routed.png
+
+.PHONY: ci signoff flow-gate check-floorplan test-check-floorplan images
