@@ -505,7 +505,12 @@
     img = shadow;
     for (int c = 0; c < CHANNELS; c++)
       img[ADDR_THR + c] = THR_OFF;
-    img[ADDR_THR + 3] = MARKER_SUM - 1;
+
+    // The level restarts from zero when the core leaves reset, and its sum
+    // passes MARKER_SUM - 1 only eight pairs later, after the tag. A zero
+    // threshold is crossed from the first pair on, so the marker still
+    // gives the apply edge.
+    img[ADDR_THR + 3] = 0;
     img[ADDR_DELAY + 3] = 0;
     img[ADDR_CONTROL] = control_word(1, 4'b1000, 1, 1);
     img[ADDR_POSTTRIG] = 1023;
@@ -558,6 +563,8 @@
     img[ADDR_THR + 1] = THR_OFF;
     img[ADDR_THR + 2] = THR_OFF;
     img[ADDR_THR + 3] = MARKER_SUM - 1;
+    for (int c = 0; c < CHANNELS; c++)
+      img[ADDR_DELAY + c] = 0;
     img[ADDR_CONTROL] = control_word(1, 4'b1000, 1, 1);
     write_image(img);
     set_source(3, SRC_DC, MARKER_LEVEL);
