@@ -98,7 +98,12 @@ With ``final`` stages the script takes the flow's extraction of each level
 at each corner (``6_final.slow.spef``, ``6_final.fast.spef``). The kit's
 extraction rules are nominal, so the flow scales their capacitance by 1.12 at
 the slow corner and 0.88 at the fast one, through the SPEF's capacitance
-unit. For an earlier stage it writes the netlist and placement-estimated
+unit. The port budgets count from a register clock pin near the mean clock
+arrival, and in the flat netlist the tiles' registers would move that mean by
+about 0.5 ns. With ``final`` stages the budgets therefore count from the
+reference pins that the top's own mode timing chose, which the finish stage
+writes to ``6_final.MODE.reference.txt``, so the ports are held to the same
+budgets as in the top's sign-off. For an earlier stage it writes the netlist and placement-estimated
 parasitics from that stage's DEF (``scripts/estimate_parasitics.tcl``). A
 session takes about 100 s.
 

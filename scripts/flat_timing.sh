@@ -3,7 +3,8 @@
 # and fast corners
 # Usage: flat_timing.sh [TOP_STAGE [TILE_STAGE]]  (final by default)
 # A final stage takes 6_final.v with the flow's extraction at each corner
-# (6_final.CORNER.spef). Any other stage (4_2_cts, say) takes a
+# (6_final.CORNER.spef), and the port budgets count from the reference pins
+# that the top's own timing chose (6_final.MODE.reference.txt). Any other stage (4_2_cts, say) takes a
 # netlist and placement-estimated parasitics written from that stage's DEF.
 set -u
 
@@ -68,8 +69,13 @@ run() {
   eval "top_spef=\$spef_inari_trg_$corner"
   eval "tile_spef=\$spef_trg_tile_$corner"
   echo "flat timing: $mode $corner, parasitics $top_spef and $tile_spef"
+  local reference=""
+  if [ "$top_stage" = final ]; then
+    reference=build/inari_trg/6_final.$mode.reference.txt
+    [ -s "$reference" ] || { echo "flat timing: missing $reference"; echo 1 > "$report.status"; return; }
+  fi
   rm -f "$report.summary.txt"
-  MODE=$mode CORNER=$corner PLATFORM_DIR=$platform REPORT=$report CLOCK_TREE=1 \
+  REFERENCE=$reference MODE=$mode CORNER=$corner PLATFORM_DIR=$platform REPORT=$report CLOCK_TREE=1 \
     TOP_NETLIST=$netlist_inari_trg TILE_NETLIST=$netlist_trg_tile TOP_SPEF=$top_spef TILE_SPEF=$tile_spef \
     timeout "$limit" sta -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl > "$report.log" 2>&1
   echo $? > "$report.status"

@@ -42,6 +42,19 @@ foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
 # Constraints of the mode. The derate line for the tiles' timing views
 # matches nothing here, because the tiles are timed from their own cells.
 set clock_tree_built $::env(CLOCK_TREE)
+if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
+  set flat_reference [dict create]
+  set in [open $::env(REFERENCE)]
+  foreach line [split [string trim [read $in]] \n] {
+    dict set flat_reference {*}$line
+  }
+  close $in
+  foreach clock {clk_core clk_cfg} {
+    if {![dict exists $flat_reference $clock]} {
+      error "flat timing: $::env(REFERENCE) names no reference pin of $clock"
+    }
+  }
+}
 read_sdc constraints/inari_trg/$mode.sdc
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]

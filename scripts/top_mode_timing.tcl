@@ -14,6 +14,17 @@ set_wire_values
 set_propagated_clock [all_clocks]
 read_corner_spefs $build_dir/6_final
 
+# Reference pins of the port budgets, for flat timing
+set references [open $build_dir/6_final.$mode.reference.txt w]
+foreach words [list $core_outside $cfg_outside] {
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "the port budgets of $mode have no reference pin"
+  }
+  puts $references "[lindex $words [lsearch -exact $words -clock]+1] [get_full_name [lindex $words $at+1]]"
+}
+close $references
+
 set summary [open $build_dir/6_final.$mode.summary.txt w]
 set report [open $build_dir/6_final.$mode.timing.rpt w]
 foreach corner $corners {

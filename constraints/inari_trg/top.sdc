@@ -41,9 +41,16 @@ set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
 set_max_capacitance 0.064 $sram_outputs
 
 # Budgets count from the mean clock arrival at the registers
+# Flat timing with the tiles' netlists names the reference pins that the top
+# chose on its own, because the tiles' registers would move the mean.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set cfg_outside [at_mean_arrival clk_cfg]
+if {[info exists flat_reference]} {
+  set core_outside [list -clock clk_core -reference_pin [get_pins [dict get $flat_reference clk_core]]]
+  set cfg_outside [list -clock clk_cfg -reference_pin [get_pins [dict get $flat_reference clk_cfg]]]
+} else {
+  set core_outside [at_mean_arrival clk_core]
+  set cfg_outside [at_mean_arrival clk_cfg]
+}
 
 # Samples from the digitizer
 set_input_delay {*}$core_outside -max 2.7 [get_ports {smp_data[*]}]
