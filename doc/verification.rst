@@ -3,11 +3,12 @@ Inari-TRG project checks
 =============================
 
 The testbench and the sign-off command check the function, the timing of each
-level and the layout. Four short checks of our own cover what they leave out:
+level and the layout. Five checks of our own cover what they leave out:
 unknown values after reset, the scan chains as stitched, timing across the
-tile boundary with the tiles' own netlists, and the trigger latency of the
-netlists. Each one exits non-zero on a miss, and a missing input, a crash or
-a time-out counts as a miss. The simulator commands are in ``tools/checks.mk``.
+tile boundary with the tiles' own netlists, the trigger latency of the
+netlists and the antennas of nets that cross a tile's edge. Each one exits
+non-zero on a miss, and a missing input, a crash or a time-out counts as a
+miss. The simulator commands are in ``tools/checks.mk``.
 
 =======================  ==========================================  =====================
 Check                    Command                                     Build folder
@@ -20,6 +21,8 @@ Flat timing              ``scripts/flat_timing.sh [TOP_STAGE         ``build/che
                          [TILE_STAGE]]``
 Trigger latency          ``scripts/netlist_latency.sh [final|synth   ``build/checks/latency``
                          |TOP TILE]``
+Strict antennas          ``scripts/strict_antenna.sh LEVEL [GDS]``,  ``build/checks/antenna``
+                         ``tests/antenna/run.sh`` (bad input)
 =======================  ==========================================  =====================
 
 Four-state start
@@ -116,6 +119,19 @@ model. It fails on a bench failure, on a missing ``FIGURE trigger_latency``
 and when any channel takes more than 48 cycles (the specification's limit).
 Without arguments it takes both levels' ``6_final.v``.
 
+Strict antennas
+===============
+
+The tile's abstract carries no antenna figures, so a wire across its edge
+can break the antenna rule in the merged GDS while the router's check and
+the kit's deck pass. The kit's deck also counts any large diffusion on a net
+as protection, which passes a gate that only a higher metal joins to its
+driver. ``scripts/strict_antenna.sh`` writes a copy of the kit's deck in
+which only an antenna diode protects a net, runs it on a level's GDS in
+KLayout and fails on any marker. The top takes about 13 minutes.
+``tests/antenna/run.sh`` writes a GDS with one gate on 2 mm of Metal1 and
+no diode, and passes only if the check fails on it.
+
 Results
 =======
 
@@ -185,6 +201,7 @@ Trigger latency    tile netlist with 14 flip-flops added     49 cycles, bench fa
 Trigger latency    no ``6_final.v``                          missing input
 Flat timing        no ``6_final.v`` of the top               missing input
 Flat timing        top at ``4_2_cts``, estimated parasitics  hold misses, -0.296 ns at fast
+Strict antennas    one gate on 2 mm of Metal1, no diode      7 markers (Ant.b, Metal1 to TopMetal2)
 =================  ========================================  ==========================================
 
 Not yet run
