@@ -601,7 +601,11 @@ Bench run               Covers
                         during random traffic, bit-exact at the tagged pair
 ``pole_tone``           A tone at the pole frequency (113 MHz) for
                         a1 = 91/64, a2 = 63/64, output level against the
-                        model
+                        model. Random bursts and steady tones with the
+                        threshold at the model's sum and one below it, and
+                        impulses and short bursts whose trigger turns on
+                        one word at a rounding boundary of a section or of
+                        the Hilbert transformer, ties included
 ``fill_rearm``          Hits around the acceptance boundary after a core
                         reset and after re-arms at several ``PTC``, a vote
                         already high when the ring becomes ready, and a core

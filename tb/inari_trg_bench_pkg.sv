@@ -181,6 +181,15 @@ package inari_trg_bench_pkg;
     longint pair_index;
     bit tl_out[CHANNELS][128];
 
+    // Rounding study of the probe: one word forced one LSB off, and the
+    // bits below the rounding point of every word of the last pair
+    longint flip_pair = -1;
+    int flip_stage;
+    int flip_word;
+    int flip_delta;
+    int remainder[MAX_SECTIONS + 1][2];
+    bit recursive[MAX_SECTIONS + 1];
+
     // coincidence
     bit delayed[CHANNELS][64];
     bit vote_prev;
@@ -371,6 +380,8 @@ package inari_trg_bench_pkg;
       longint acc;
       longint energy;
       longint sums[2];
+      longint v0;
+      longint v1;
       int old_index;
 
       x0 = 4 * sext12(pair[11:0]);
@@ -379,8 +390,21 @@ package inari_trg_bench_pkg;
         f0 = a2[c][s] * x0 + a1[c][s] * x1_prev[c][s] + 64 * x2_prev[c][s];
         f1 = a2[c][s] * x1 + a1[c][s] * x0 + 64 * x1_prev[c][s];
         g1 = 64 * f1 - a1[c][s] * f0;
-        y0 = sat16((-a1[c][s] * y1_prev[c][s] - a2[c][s] * y2_prev[c][s] + f0 + 32) >>> 6);
-        y1 = sat16((c0[c][s] * y1_prev[c][s] + c1[c][s] * y2_prev[c][s] + g1 + 2048) >>> 12);
+        v0 = -a1[c][s] * y1_prev[c][s] - a2[c][s] * y2_prev[c][s] + f0 + 32;
+        v1 = c0[c][s] * y1_prev[c][s] + c1[c][s] * y2_prev[c][s] + g1 + 2048;
+        remainder[s][0] = int'(v0 & 63);
+        remainder[s][1] = int'(v1 & 4095);
+        recursive[s] = y1_prev[c][s] != 0 || y2_prev[c][s] != 0;
+        v0 = v0 >>> 6;
+        v1 = v1 >>> 12;
+        if (flip_pair == pair_index && flip_stage == s) begin
+          if (flip_word == 0)
+            v0 += flip_delta;
+          else
+            v1 += flip_delta;
+        end
+        y0 = sat16(v0);
+        y1 = sat16(v1);
         x2_prev[c][s] = x0;
         x1_prev[c][s] = x1;
         y2_prev[c][s] = y0;
@@ -397,7 +421,12 @@ package inari_trg_bench_pkg;
         acc = 0;
         for (int h = 0; h < 8; h++)
           acc += HILBERT[h] * (longint'(y_hist[c][(n - 2 * h - 1) & 63]) - longint'(y_hist[c][(n + 2 * h + 1) & 63]));
-        q = sat16((acc + 2048) >>> 12);
+        remainder[sections][k] = int'((acc + 2048) & 4095);
+        recursive[sections] = 1;
+        q = (acc + 2048) >>> 12;
+        if (flip_pair == pair_index && flip_stage == sections && flip_word == k)
+          q += flip_delta;
+        q = sat16(q);
         energy = (longint'(y_hist[c][n & 63]) * longint'(y_hist[c][n & 63]) + q * q) >>> 12;
         old_index = int'(n & 15);
         box[c] = box[c] + energy - e_hist[c][old_index];

@@ -1100,6 +1100,9 @@
     longint sum_odd;
     int c;
     int s;
+    bit found;
+    int found_count;
+    int goal_count;
 
     start_run();
     set_sources(SRC_ZERO);
@@ -1172,6 +1175,26 @@
     // constant, with the thresholds just above and just below it
     for (int round = 0; round < 6; round++)
       steady_tone_round(round % 2 == 0);
+
+    // bursts whose trigger turns on one word at a rounding boundary, for
+    // every word of every stage on every channel in both directions, and
+    // exact ties and sums just below them for the words rounded from 12
+    // fractional bits
+    found_count = 0;
+    goal_count = 0;
+    for (int round = 0; round < 2; round++)
+      for (int c = 0; c < CHANNELS; c++)
+        for (int stage = 0; stage <= sections; stage++)
+          for (int word = 0; word < 2; word++)
+            for (int direction = -1; direction <= 1; direction += 2)
+              for (int exact = 0; exact < 2; exact++) begin
+                if (exact && stage < sections && word == 0)
+                  continue;
+                rounding_burst(c, stage, word, direction, exact, exact ? 600 : 150, found);
+                goal_count++;
+                found_count += int'(found);
+              end
+    note($sformatf("rounding boundaries: %0d of %0d cases found and played", found_count, goal_count));
   endtask
 
   task automatic steady_tone_round(bit above);
@@ -1239,24 +1262,10 @@
     read_status();
   endtask
 
-  // One burst of random pairs on channel c from rest, with random
-  // coefficients, alignment and delay
-  task automatic peak_burst(int c, bit below);
-    image_t img;
-    trg_channel_probe probe;
-    int a1_values[MAX_SECTIONS];
-    int a2_values[MAX_SECTIONS];
-    bit [23:0] pairs[200];
-    longint sum_even;
-    longint sum_odd;
-    longint peak;
-    int peak_pair;
-    longint origin;
-    longint t_trig;
-    int latency;
-
-    core_reset(4);
-    img = shadow;
+  // Random coefficients of channel c, mostly stable and now and then any
+  // codes, with random alignment and delay, channel c alone voting
+  function automatic void burst_set(inout image_t img, input int c, output int a1_values[MAX_SECTIONS],
+                                    output int a2_values[MAX_SECTIONS]);
     for (int k = 0; k < CHANNELS; k++)
       img[ADDR_THR + k] = THR_OFF;
     for (int s = 0; s < MAX_SECTIONS; s++) begin
@@ -1278,11 +1287,54 @@
     img[ADDR_DELAY + c] = urange(0, 31);
     img[ADDR_CONTROL] = control_word(1, 1 << c, 1, 1);
     img[ADDR_POSTTRIG] = 1023;
+  endfunction
 
+  // Commits img with threshold thr on channel c and plays the pairs from rest.
+  // The first pair over the threshold is crossing, or -1 for none.
+  task automatic drive_burst(input int c, input image_t img, input bit [23:0] pairs[$], input longint thr,
+                             input int crossing, input int limit);
+    longint origin;
+    longint t_trig;
+    longint expected;
+
+    img[ADDR_THR + c] = thr;
+    commit_image(img);
+    wait_core(8);
+    origin = cyc + 40;
+    foreach (pairs[i])
+      schedule_impulse(origin + i, c, int'($signed(pairs[i][11:0])), int'($signed(pairs[i][23:12])));
+    wait_trig(origin, limit, t_trig);
+    if (crossing >= 0) begin
+      expected = origin + hit_latency(crossing, int'(img[ADDR_ALIGN + c][1:0]), int'(img[ADDR_DELAY + c][4:0]));
+      if (t_trig != expected)
+        bench_error($sformatf("burst on channel %0d, threshold %0d: trig_out at cycle %0d, expected %0d", c, thr,
+                              t_trig, expected));
+    end else if (t_trig >= 0) begin
+      bench_error($sformatf("burst on channel %0d, threshold %0d above every sum: trig_out at cycle %0d", c, thr,
+                            t_trig));
+    end
+  endtask
+
+  // One burst of random pairs on channel c from rest, with the threshold
+  // just below or at its peak sum
+  task automatic peak_burst(int c, bit below);
+    image_t img;
+    trg_channel_probe probe;
+    int a1_values[MAX_SECTIONS];
+    int a2_values[MAX_SECTIONS];
+    bit [23:0] pairs[$];
+    longint sum_even;
+    longint sum_odd;
+    longint peak;
+    int peak_pair;
+
+    core_reset(4);
+    img = shadow;
+    burst_set(img, c, a1_values, a2_values);
     probe = new(sections);
     probe.set_coefficients(c, a1_values, a2_values);
-    foreach (pairs[i])
-      pairs[i] = {12'(urange(-2048, 2047)), 12'(urange(-2048, 2047))};
+    for (int i = 0; i < 200; i++)
+      pairs.push_back({12'(urange(-2048, 2047)), 12'(urange(-2048, 2047))});
     peak = 0;
     peak_pair = -1;
     for (int p = 0; p < 240; p++) begin
@@ -1292,20 +1344,177 @@
         peak_pair = p - 8;
       end
     end
-    img[ADDR_THR + c] = below ? peak - 1 : peak;
-    commit_image(img);
-    wait_core(8);
-    origin = cyc + 40;
-    foreach (pairs[i])
-      schedule_impulse(origin + i, c, int'($signed(pairs[i][11:0])), int'($signed(pairs[i][23:12])));
-    latency = hit_latency(peak_pair, int'(img[ADDR_ALIGN + c][1:0]), int'(img[ADDR_DELAY + c][4:0]));
-    wait_trig(origin, 320, t_trig);
-    if (below && t_trig != origin + latency)
-      bench_error($sformatf("burst on channel %0d, threshold %0d just below its peak: trig_out at cycle %0d, expected %0d",
-                            c, peak - 1, t_trig, origin + latency));
-    if (!below && t_trig >= 0)
-      bench_error($sformatf("burst on channel %0d, threshold at its peak %0d: trig_out at cycle %0d", c, peak,
-                            t_trig));
+    drive_burst(c, img, pairs, below ? peak - 1 : peak, below ? peak_pair : -1, 320);
+  endtask
+
+  // Rounding boundaries
+
+  typedef struct {
+    int pair;
+    int stage;
+    int word;
+    int delta;
+  } rounding_t;
+
+  // Boxcar sums of a stimulus on channel c from rest (sums[2p] and
+  // sums[2p + 1] for pair p - 8), with the word of flip taken one LSB off.
+  // Words of one stage and word whose rounding lies within window of a
+  // boundary are listed in near, with the direction an error must take to
+  // cross it. Stage sections stands for the Hilbert transformer. A section
+  // word is listed only once the section's state is nonzero, since a word
+  // rounded from F or G alone does not exercise the recursion.
+  function automatic void probe_rounding(input int c, input int a1_values[MAX_SECTIONS],
+                                         input int a2_values[MAX_SECTIONS], input bit [23:0] pairs[$],
+                                         input int length, input rounding_t flip, input int stage, input int word,
+                                         input int window, output longint sums[$], output rounding_t near[$]);
+    trg_channel_probe probe;
+    longint sum_even;
+    longint sum_odd;
+    int r;
+    int top;
+    rounding_t found;
+
+    probe = new(sections);
+    probe.set_coefficients(c, a1_values, a2_values);
+    probe.core.flip_pair = flip.pair;
+    probe.core.flip_stage = flip.stage;
+    probe.core.flip_word = flip.word;
+    probe.core.flip_delta = flip.delta;
+    top = stage < sections && word == 0 ? 64 : 4096;
+    sums = {};
+    near = {};
+    for (int p = 0; p < length; p++) begin
+      probe.push(c, p < pairs.size() ? pairs[p] : 24'h0, sum_even, sum_odd);
+      sums.push_back(sum_even);
+      sums.push_back(sum_odd);
+      if (window > 0 && probe.core.recursive[stage]) begin
+        r = probe.core.remainder[stage][word];
+        found = '{p, stage, word, 0};
+        if (r >= top - window) begin
+          found.delta = 1;
+          near.push_back(found);
+        end
+        if (r < window) begin
+          found.delta = -1;
+          near.push_back(found);
+        end
+      end
+    end
+  endfunction
+
+  // First pair over thr (in the numbering of probe_rounding) and the number
+  // of times trig_local rises
+  function automatic void crossings(input longint sums[$], input longint thr, output int first, output int rises);
+    bit over;
+    bit over_prev;
+    first = -1;
+    rises = 0;
+    over_prev = 0;
+    for (int p = 0; 2 * p + 1 < sums.size(); p++) begin
+      over = sums[2 * p] > thr || sums[2 * p + 1] > thr;
+      if (over && !over_prev) begin
+        rises++;
+        if (first < 0)
+          first = p - 8;
+      end
+      over_prev = over;
+    end
+  endfunction
+
+  // Searches impulses at either sample and short bursts at random amplitudes
+  // and coefficients for one whose trigger turns on a single word at a
+  // rounding boundary of the given stage and word: with the threshold at the
+  // peak sum or one below it, the word taken one LSB the other way moves the
+  // first crossing or changes the number of crossings. Direction -1 takes
+  // a word that an error downwards would round down, +1 one that an error
+  // upwards would round up. An exact case is the tie itself, which rounds
+  // up, or a sum one step below it, which rounds down.
+  task automatic rounding_burst(input int c, input int stage, input int word, input int direction,
+                                input bit exact, input int tries, output bit found);
+    image_t img;
+    int a1_values[MAX_SECTIONS];
+    int a2_values[MAX_SECTIONS];
+    bit [23:0] pairs[$];
+    longint sums[$];
+    longint flipped[$];
+    rounding_t near[$];
+    rounding_t unused[$];
+    rounding_t none;
+    rounding_t chosen;
+    longint peak;
+    longint thr;
+    int window;
+    int length;
+    int amp;
+    int kind;
+    int first[2];
+    int rises[2];
+    int flip_first;
+    int flip_rises;
+    int crossing;
+    bit settled;
+
+    found = 0;
+    none = '{-1, 0, 0, 0};
+    window = exact ? 1 : (stage < sections && word == 0 ? 2 : 16);
+    for (int attempt = 0; attempt < tries && !found; attempt++) begin
+      img = shadow;
+      burst_set(img, c, a1_values, a2_values);
+      amp = urange(200, 2047);
+      kind = urand(3);
+      pairs = {};
+      if (kind < 2) begin
+        if (kind == 0)
+          pairs.push_back({12'h0, 12'(urand(2) ? amp : -amp)});
+        else
+          pairs.push_back({12'(urand(2) ? amp : -amp), 12'h0});
+      end else begin
+        for (int i = urange(2, 8); i > 0; i--)
+          pairs.push_back({12'(urange(-amp, amp)), 12'(urange(-amp, amp))});
+      end
+      length = pairs.size() + 100;
+      probe_rounding(c, a1_values, a2_values, pairs, length, none, stage, word, window, sums, near);
+      if (near.size() == 0)
+        continue;
+      peak = 0;
+      foreach (sums[i])
+        if (sums[i] > peak)
+          peak = sums[i];
+
+      // An unstable set rings on past the probe and could cross later
+      settled = 1;
+      for (int i = sums.size() - 40; i < sums.size(); i++)
+        if (sums[i] > peak / 4)
+          settled = 0;
+      if (!settled)
+        continue;
+      for (int below = 0; below < 2; below++)
+        crossings(sums, peak - below, first[below], rises[below]);
+      foreach (near[i]) begin
+        if (found)
+          break;
+        if (near[i].delta != direction)
+          continue;
+        probe_rounding(c, a1_values, a2_values, pairs, length, near[i], stage, 0, 0, flipped, unused);
+        for (int below = 0; below < 2 && !found; below++) begin
+          crossings(flipped, peak - below, flip_first, flip_rises);
+          if (flip_first != first[below] || flip_rises != rises[below]) begin
+            found = 1;
+            chosen = near[i];
+            thr = peak - below;
+            crossing = first[below];
+          end
+        end
+      end
+    end
+    if (!found)
+      return;
+    if (trace)
+      $display("trace rounding burst on channel %0d: stage %0d word %0d, pair %0d, error %0d, threshold %0d", c,
+               chosen.stage, chosen.word, chosen.pair, chosen.delta, thr);
+    core_reset(4);
+    drive_burst(c, img, pairs, thr, crossing, length + 80);
+    read_status();
   endtask
 
   // Register map
