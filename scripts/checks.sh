@@ -58,7 +58,7 @@ signoff)
     step flow make THREADS=4 trg_tile-final inari_trg-final
     step flow_gate make THREADS=4 flow-gate
     for level in trg_tile inari_trg; do
-        step "signoff_$level" signoff run "signoff/$level.toml"
+        step "signoff_$level" signoff run "signoff/$level.toml" ${SIGNOFF_ARGS:-}
     done
 
     # The project's own checks on the final netlists and layouts
