@@ -191,6 +191,11 @@ doc/img/inari_trg_place.png: $(BUILD)/inari_trg/3_place.odb scripts/inari_trg_im
 	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/inari_trg TILE_DIR=$(BUILD)/trg_tile QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -threads $(THREADS) scripts/inari_trg_image.tcl > $(BUILD)/inari_trg/image.log 2>&1
 
+# The loop report on the routed tile, and on two bad inputs where it must fail
+test-loop-report: $(BUILD)/trg_tile/6_final.odb scripts/loop_report.tcl scripts/test_loop_report.tcl
+	$(call pnr_run,trg_tile,scripts/test_loop_report.tcl,test_loop_report)
+	@grep "^loop report test" $(BUILD)/trg_tile/test_loop_report.log
+
 # Pictures of the routed levels, cut to 32 colours to keep them small
 IMAGE_WIDTH_trg_tile  := 400
 IMAGE_WIDTH_inari_trg := 1000
@@ -201,4 +206,4 @@ doc/img/%_routed.png: $(BUILD)/%/6_final.odb scripts/routed_image.tcl
 	convert $(BUILD)/$*/6_final.png -colors 32 PNG8:$@
 images: doc/img/trg_tile_routed.png doc/img/inari_trg_routed.png
 
-.PHONY: ci signoff flow-gate check-floorplan test-check-floorplan images
+.PHONY: ci signoff flow-gate check-floorplan test-check-floorplan images test-loop-report

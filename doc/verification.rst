@@ -119,6 +119,18 @@ model. It fails on a bench failure, on a missing ``FIGURE trigger_latency``
 and when any channel takes more than 48 cycles (the specification's limit).
 Without arguments it takes both levels' ``6_final.v``.
 
+Section loops
+=============
+
+The finish stage of the tile runs ``scripts/loop_report.tcl`` on the routed
+database at the slow corner with OCV. For each section it reports the worst
+path from a loop state register to another, and it stops the stage when a
+loop misses setup, when its capture edge is not one ``clk_core`` period after
+its launch edge (a multicycle path) or when no loop path is timed (a false
+path). ``make test-loop-report`` runs it on the routed tile, then with a
+multicycle path on section 0 and with a 4 ns clock, and passes only if the
+report passes once and fails twice.
+
 Strict antennas
 ===============
 
@@ -201,6 +213,8 @@ Trigger latency    tile netlist with 14 flip-flops added     49 cycles, bench fa
 Trigger latency    no ``6_final.v``                          missing input
 Flat timing        no ``6_final.v`` of the top               missing input
 Flat timing        top at ``4_2_cts``, estimated parasitics  hold misses, -0.296 ns at fast
+Section loops      multicycle path of 2 on section 0         stops, capture edge at 13.334 ns
+Section loops      4 ns clock                                stops, -2.495 and -2.497 ns
 Strict antennas    one gate on 2 mm of Metal1, no diode      7 markers (Ant.b, Metal1 to TopMetal2)
 =================  ========================================  ==========================================
 

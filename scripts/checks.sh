@@ -69,6 +69,7 @@ signoff)
     step scan_inari_trg bash tests/scan/run.sh inari_trg
     step flat_timing bash scripts/flat_timing.sh final final
     step netlist_latency bash scripts/netlist_latency.sh final
+    step loop_report_bad_inputs make THREADS=4 test-loop-report
     step antenna_bad_input bash tests/antenna/run.sh
     for level in trg_tile inari_trg; do
         step "strict_antenna_$level" bash scripts/strict_antenna.sh "$level"

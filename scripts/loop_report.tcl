@@ -17,6 +17,7 @@ proc loop_registers {section} {
 proc report_loops {file} {
   set lines {}
   set paths {}
+  set misses {}
   for {set section 0} {1} {incr section} {
     set registers [loop_registers $section]
     if {![llength $registers]} break
@@ -34,6 +35,19 @@ proc report_loops {file} {
       report_checks -from $clock_pins -to $data_pins -path_delay max -fields {slew cap fanout} -digits 3
     }
     lappend paths "Section $section\n$text"
+
+    # The loop must close in one clk_core period with no exception on it
+    set edges [regexp -all -inline -line {([-0-9.]+)\s+clock clk_core \(rise edge\)$} $text]
+    set period [get_property [get_clocks clk_core] period]
+    if {[llength $edges] != 4 || abs([lindex $edges 3] - [lindex $edges 1] - $period) > 0.001} {
+      error "loop report: section $section's loop is not timed over one period (clock edges: [lsort -unique [lmap {line time} $edges {set time}]])"
+    }
+    if {[regexp -line {^\s*(Path Type: max)?.*(multicycle|false|max_delay)} $text]} {
+      error "loop report: section $section's loop path carries an exception"
+    }
+    if {$slack < 0} {
+      lappend misses [format "section %d %.3f ns" $section $slack]
+    }
   }
   if {![llength $lines]} {
     error "loop report: no section loop registers found"
@@ -45,4 +59,7 @@ proc report_loops {file} {
   puts $report [join $paths \n]
   close $report
   puts [join $lines \n]
+  if {[llength $misses]} {
+    error "loop report: setup missed in [join $misses {, }]"
+  }
 }
