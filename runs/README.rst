@@ -29,6 +29,8 @@ route 1, tree                trg_tile  tree       0.290    0       0.051  n/a   
 route 1, Metal2 at 0.65      trg_tile  global     0.136    0       0.065  7         n/a  490,458     trg_tile_route.rst
 route 2, Metal2 at 0.5       trg_tile  global     0.300    0       0.064  0         n/a  490,458     trg_tile_route.rst
 route 2, final               trg_tile  routed     0.256    0       0.076  0         0    490,458     trg_tile_route.rst
+eco 1, scaled extraction     trg_tile  eco        0.129    0       0.080  0         n/a  n/a         eco.rst
+eco 1, round 1               trg_tile  eco        0.166    0       0.083  0         0    490,481     eco.rst
 ===========================  ========  =========  =======  ======  =====  ========  ===  ==========  ========================
 
 The top level, with the tiles as hardened blocks. Its area is that of its own
@@ -58,14 +60,21 @@ route 1, TopMetal1 2.28 um       inari_trg  route      n/a      n/a      n/a    
 route 2, TopMetal1 4.56 um       inari_trg  route      n/a      n/a      n/a     0         0      n/a         inari_trg_route.rst
 final 1, 1 um SRAM halo          inari_trg  finish     0.768    0        0.046   0         108    814,251     inari_trg_route.rst
 final 2, 3.3 um halo           inari_trg  finish     0.293    0        0.074   0         0      815,425     inari_trg_route.rst
+eco 1, before repair             inari_trg  eco        0.119    0        0.073   0         n/a    n/a         eco.rst
+eco 1, round 1                   inari_trg  eco        0.243    0        0.096   0         0      n/a         eco.rst
+eco 1, round 2                   inari_trg  eco        0.255    0        0.103   0         0      n/a         eco.rst
 ===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
 
-Sign-off runs (whole, both modes at slow and fast, extracted):
+Sign-off runs (whole, both modes at slow, typical and fast, extracted).
+From the repair stage on, the flow's figures use the scaled extraction of
+``eco.rst``. Sign-off 2 is the ``make signoff`` run from a clean checkout.
 
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 Run                        Level      Verdict   WNS      Hold   Checks  DRC  Area um2    Record
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 sign-off 1, a419235        trg_tile   FAIL      0.188    0.081  26/28   0    490,460     signoff_both_levels.rst
 sign-off 1, a419235        inari_trg  FAIL      -0.519   0.060  26/30   0    243,471     signoff_both_levels.rst
+sign-off 2, 5276bda        trg_tile   PASS      0.223    0.082  27/27   0    490,481     signoff_release.rst
+sign-off 2, 5276bda        inari_trg  PASS      0.206    0.081  30/30   0    249,747     signoff_release.rst
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 

@@ -2,32 +2,32 @@ name,figure,value
 inari_trg,bench_readout_cycles,3072
 inari_trg,bench_samples_per_cycle,2
 inari_trg,bench_trigger_latency,35
-inari_trg,cell_area_um2,243471
+inari_trg,cell_area_um2,249747
 inari_trg,core_area_um2,4.08029e+06
 inari_trg,die_area_um2,4.11522e+06
 inari_trg,excepted_endpoints,6698
 inari_trg,exceptions,16
-inari_trg,hold_slack_ns,0.059643
+inari_trg,hold_slack_ns,0.080766
 inari_trg,max_delays_ns,66.667
 inari_trg,period_ns,6.667
-inari_trg,power_mw,212.544
-inari_trg,setup_slack_ns,-0.518543
-inari_trg,synth_cells,6167
+inari_trg,power_mw,212.769
+inari_trg,setup_slack_ns,0.205698
+inari_trg,synth_cells,6168
 inari_trg,timed_endpoints,18236
-inari_trg,wire_length_um,1.50211e+06
+inari_trg,wire_length_um,1.55012e+06
 trg_tile,bench_readout_cycles,3072
 trg_tile,bench_samples_per_cycle,2
 trg_tile,bench_trigger_latency,35
-trg_tile,cell_area_um2,490458
+trg_tile,cell_area_um2,490481
 trg_tile,core_area_um2,682721
 trg_tile,die_area_um2,696289
 trg_tile,excepted_endpoints,6494
 trg_tile,exceptions,6
-trg_tile,hold_slack_ns,0.081482
+trg_tile,hold_slack_ns,0.081501
 trg_tile,max_delays_ns,23.3335
 trg_tile,period_ns,6.667
-trg_tile,power_mw,47.6822
-trg_tile,setup_slack_ns,0.188233
+trg_tile,power_mw,47.6825
+trg_tile,setup_slack_ns,0.223385
 trg_tile,synth_cells,29965
 trg_tile,timed_endpoints,19243
-trg_tile,wire_length_um,1.09072e+06
+trg_tile,wire_length_um,1.09075e+06
