@@ -147,50 +147,47 @@ no diode, and passes only if the check fails on it.
 Results
 =======
 
-The last runs were made on the routed netlists of both levels (``6_final.v``
-of the tile and of the top). The flat timing used the router's
-``6_final.spef`` of each level for both corners, because no sign-off
-extraction existed yet, so its fast-corner figures are estimates.
+The last runs were those of ``make signoff`` from a clean checkout of
+``5276bda``, on the routed netlists and layouts of both levels
+(``runs/signoff_release.rst``). The flat timing used the flow's scaled
+extraction of each level at each corner.
 
 =================  ==============================  =====================================
 Check              Netlists                        Result
 =================  ==============================  =====================================
-Four-state start   RTL, seeds 1 to 4               pass, 17,879 ``clk_core`` and 2,981
-                                                   ``clk_cfg`` edges, 4 triggers, 6,533
-                                                   words read (seed 1)
-Four-state start   synthesized, both levels        pass, same figures
-Four-state start   routed, both levels             pass, same figures
+Four-state start   RTL, seed 1                     pass, 17,904 ``clk_core`` and 2,985
+                                                   ``clk_cfg`` edges, 4 triggers, 6,553
+                                                   words read
+Four-state start   routed, both levels             pass
 Scan shift         tile, routed                    pass, 4 chains of 811 (3,244 flops)
-Scan shift         top and tile, routed            pass, 8 chains of 1,961 to 1,963
-                                                   (15,700 flops, 16 lockup latches)
-Trigger latency    synthesized, both levels        pass, 35 cycles on every channel
+Scan shift         top and tile, routed            pass, 8 chains of up to 1,963
+                                                   (15,701 flops, 16 lockup latches)
 Trigger latency    routed, both levels             pass, 35 cycles on every channel
 Flat timing        routed, both levels             pass (table below)
+Section loops      routed tile                     +0.172 and +0.170 ns
+Strict antennas    GDS of each level               pass, 0 markers at each level
 =================  ==============================  =====================================
 
 ======  ======  =========  =========  ========  ========  ==============  =============
 Mode    Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Boundary setup  Boundary hold
 ======  ======  =========  =========  ========  ========  ==============  =============
-func    slow    0.257      0.000      0.119     0.000     1.839           0.755
-func    fast    2.707      0.000      0.003     0.000     2.980           0.287
-shift   slow    16.459     0.000      0.119     0.000     21.839          0.755
-shift   fast    18.391     0.000      0.003     0.000     22.980          0.287
+func    slow    0.166      0.000      0.262     0.000     1.261           0.853
+func    fast    2.510      0.000      0.083     0.000     2.877           0.336
+shift   slow    15.653     0.000      0.262     0.000     21.261          0.853
+shift   fast    18.277     0.000      0.083     0.000     22.876          0.336
 ======  ======  =========  =========  ========  ========  ==============  =============
 
-All figures are in ns. The worst setup path is inside each tile, from the tag
-register of section 0 to the F register of section 1. The worst hold path
-runs from ``smp_data`` into the feeder's capture register. The worst paths
-through the tile boundary are scan paths (``scan_in`` into a tile, and a
-tile's ``scan_out`` into a top flip-flop). They are timed in the functional
-mode too, because the kit's Liberty does not make the scan input's checks
-conditional on ``scan_en``.
+All figures are in ns. The worst setup path is inside each tile, and the
+worst hold path at the fast corner too. The worst paths through the tile
+boundary are scan paths (``scan_in`` into a tile, and a tile's ``scan_out``
+into a top flip-flop). They are timed in the functional mode too, because
+the kit's Liberty does not make the scan input's checks conditional on
+``scan_en``.
 
-The top's clock tree stage (``4_2_cts``) with placement-estimated parasitics
-had missed hold by 0.296 ns at the fast corner (TNS -18.59 ns), on
-``rd_ready`` and ``smp_data`` into their first registers and on the scan path
-from a tile's ``scan_out`` into the readout, where the tile's clock arrived
-at 1.02 ns and the top flip-flop's at 1.72 ns. The routed top no longer has
-these misses.
+An earlier flat run held the ports to the mean clock arrival of all
+registers, the tiles' included, and missed hold by 0.053 ns on ``smp_data``
+into the feeder's capture registers. That mean lies about 0.5 ns ahead of
+the top's own, so the ports are now held to the top's reference pins.
 
 Failures on bad inputs
 ======================
@@ -221,6 +218,5 @@ Strict antennas    one gate on 2 mm of Metal1, no diode      7 markers (Ant.b, M
 Not yet run
 ===========
 
-The flat timing has not been run with sign-off's extraction of each corner,
-which a whole sign-off run writes. The scan shift simulation covers shifting
-only, not capture.
+The scan shift simulation covers shifting only, not capture. The four-state
+start runs on the RTL at one seed in ``make signoff``.
