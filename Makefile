@@ -138,6 +138,19 @@ trg_tile-abstract: $(BUILD)/trg_tile/trg_tile.lef $(BUILD)/trg_tile/trg_tile_slo
   $(BUILD)/trg_tile/trg_tile_typ.lib $(BUILD)/trg_tile/trg_tile_fast.lib
 trg_tile-final: trg_tile-abstract trg_tile-scan-check
 
+# The top's views for chip integration, from the same script
+TOP_VIEWS := $(BUILD)/inari_trg/inari_trg.lef $(foreach c,slow typ fast,$(BUILD)/inari_trg/inari_trg_$(c).lib)
+$(BUILD)/inari_trg/inari_trg.lef $(BUILD)/inari_trg/inari_trg_slow.lib &: $(BUILD)/inari_trg/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run,inari_trg,flow/scripts/abstract.tcl,abstract_slow)
+$(BUILD)/inari_trg/inari_trg_typ.lib: $(BUILD)/inari_trg/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run,inari_trg,flow/scripts/abstract.tcl,abstract_typ)
+$(BUILD)/inari_trg/inari_trg_fast.lib: $(BUILD)/inari_trg/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run,inari_trg,flow/scripts/abstract.tcl,abstract_fast)
+$(BUILD)/inari_trg/inari_trg_slow.lib $(BUILD)/inari_trg/inari_trg.lef: PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=slow
+$(BUILD)/inari_trg/inari_trg_typ.lib: PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=typ
+$(BUILD)/inari_trg/inari_trg_fast.lib: PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=fast
+inari_trg-abstract: $(TOP_VIEWS)
+
 # Trial counts of the tile, with SECTIONS overridden in these runs only
 COUNT_SECTIONS := 1 2 3
 counts: $(foreach n,$(COUNT_SECTIONS),$(BUILD)/synth_trial/sections_$(n)/1_synth.counts.txt)
@@ -206,4 +219,4 @@ doc/img/%_routed.png: $(BUILD)/%/6_final.odb scripts/routed_image.tcl
 	convert $(BUILD)/$*/6_final.png -colors 32 PNG8:$@
 images: doc/img/trg_tile_routed.png doc/img/inari_trg_routed.png
 
-.PHONY: ci signoff flow-gate check-floorplan test-check-floorplan images test-loop-report
+.PHONY: ci signoff flow-gate check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract

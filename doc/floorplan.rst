@@ -72,20 +72,20 @@ The band carries the samples to the tiles, their settings and the trigger
 returns on Metal3 to TopMetal1 over about 2,300 um. At 48 um it is narrower
 than the plan's 70 um, so its routing is judged at the first global route.
 
-=================================================  ==============  ========
-Figure                                             Value           Source
-=================================================  ==============  ========
-Outline (um)                                       2,566 x 1,603.75 derived
-Tile footprints (4 x 577.44 x 1,205.82 um)         2,785,155 um2   abstract
-Area for the top's own cells and SRAMs             1,256,926 um2   layout
-SRAMs (8 x 596.48 x 118.78 um)                     566,800 um2     kit LEF
-Top cells after synthesis, before scan             165,200 um2     synthesis
-Top cells at the floorplan, with scan and ties     204,808 um2     layout
-Top utilization at the floorplan (target 62%)      61.4%           layout
-Top utilization routed, with repair and hold       64.8%           layout
-Tile utilization at the floorplan (target 68%)     67.8%           layout
-Tile utilization routed, with repair and tree      71.8%           layout
-=================================================  ==============  ========
+=================================================  ================  =========
+Figure                                             Value             Source
+=================================================  ================  =========
+Outline (um)                                       2,566 x 1,603.75  derived
+Tile footprints (4 x 577.44 x 1,205.82 um)         2,785,155 um2     abstract
+Area for the top's own cells and SRAMs             1,256,926 um2     layout
+SRAMs (8 x 596.48 x 118.78 um)                     566,800 um2       kit LEF
+Top cells after synthesis, before scan             165,200 um2       synthesis
+Top cells at the floorplan, with scan and ties     204,808 um2       layout
+Top utilization at the floorplan (target 62%)      61.4%             layout
+Top utilization routed, with repair and hold       64.8%             layout
+Tile utilization at the floorplan (target 68%)     67.8%             layout
+Tile utilization routed, with repair and tree      71.8%             layout
+=================================================  ================  =========
 
 The top's figures include 1,266 tie cells on the SRAMs' unused BIST and
 mask pins. The placed figure adds the buffers of placement repair. The routed
@@ -224,27 +224,29 @@ whose arrival, with the buffer and the wires, lands nearest 1 ns before the
 mean register arrival at the slow corner (``scripts/top_sram_clock.tcl``).
 Timing is then repaired once more with the macros clocked.
 
-**clk_cfg** has its own tree over the register corner, for 358 registers,
+**clk_cfg** has its own tree over the register corner, for 359 registers,
 the eight lockup latches that it clocks and the clock gates of the shadow
 registers.
 
-At the routed layout, with extracted parasitics (``6_final.top_clock.rpt``,
-written by ``scripts/top_clock_report.tcl``):
+At the routed layout after the repair stage, with the flow's scaled
+extraction (``6_final.top_clock.rpt``, written by
+``scripts/top_clock_report.tcl``, in the clean build of ``5276bda``):
 
 ===================================  ============  ============
 Figure (ns)                          Slow          Fast
 ===================================  ============  ============
-clk_core registers, mean insertion   2.191         0.955
-clk_core registers, skew             0.279         0.115
-SRAM clock pins, before the mean     1.07 to 1.23  0.46 to 0.53
-Tile clock pins, before the mean     1.40 to 1.55  0.61 to 0.66
-clk_cfg registers, mean insertion    0.975         0.408
-clk_cfg registers, skew              0.318         0.128
+clk_core registers, mean insertion   2.457         0.963
+clk_core registers, skew             0.256         0.078
+SRAM clock pins, before the mean     1.11 to 1.44  0.45 to 0.56
+Tile clock pins, before the mean     1.62 to 1.67  0.63 to 0.66
+clk_cfg registers, mean insertion    1.133         0.422
+clk_cfg registers, skew              0.431         0.141
 ===================================  ============  ============
 
 The SRAM taps are picked on the placement's wire estimates, in four rounds
 of pick and measure, and land within 0.06 ns of the aim there. The repair
-and routing that follow move them to 0.07 to 0.23 ns further ahead. The
+and routing that follow move them up to 0.44 ns further ahead, which the
+one-cycle read can take (the SRAM path check passes). The
 clk_cfg skew comes from the coefficient shadow registers, which sit behind
 their clock gates under subtrees of their own.
 

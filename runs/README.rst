@@ -59,7 +59,7 @@ groute 5, antenna diodes         inari_trg  groute     0.821    0        0.102  
 route 1, TopMetal1 2.28 um       inari_trg  route      n/a      n/a      n/a     0         1,071  n/a         inari_trg_route.rst
 route 2, TopMetal1 4.56 um       inari_trg  route      n/a      n/a      n/a     0         0      n/a         inari_trg_route.rst
 final 1, 1 um SRAM halo          inari_trg  finish     0.768    0        0.046   0         108    814,251     inari_trg_route.rst
-final 2, 3.3 um halo           inari_trg  finish     0.293    0        0.074   0         0      815,425     inari_trg_route.rst
+final 2, 3.3 um halo             inari_trg  finish     0.293    0        0.074   0         0      815,425     inari_trg_route.rst
 eco 1, before repair             inari_trg  eco        0.119    0        0.073   0         n/a    n/a         eco.rst
 eco 1, round 1                   inari_trg  eco        0.243    0        0.096   0         0      n/a         eco.rst
 eco 1, round 2                   inari_trg  eco        0.255    0        0.103   0         0      n/a         eco.rst

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Sign-off of both levels, first verdict
-=====================================
+======================================
 
 The sign-off command ran whole on the routed tile and then on the routed
 top, both built from commit ``a419235`` (the register-block fix for a
