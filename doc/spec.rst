@@ -536,8 +536,9 @@ The top's 771,609 um2 are 204,808 um2 of its own cells and 566,801 um2 of
 SRAM (8 x 596.48 x 118.78 um). The area under them is the core of
 4,080,292 um2 less four tile footprints (2,785,155 um2) and the part of the
 200 x 200 um keep-out that lies inside the core, as the floorplan check
-measures it from the rows. The width binds: four tiles, three 7.7 um channels and the
-220 um east band give 2,566 um, and 1.6:1 gives the height.
+measures it from the rows. The width binds. Four tiles, three 7.7 um
+channels, the margins and an east band of at least 220 um set it at
+2,566 um, and 1.6:1 gives the height.
 
 Reference model
 ===============
