@@ -67,7 +67,7 @@ eco 1, round 2                   inari_trg  eco        0.255    0        0.103  
 
 Sign-off runs (whole, both modes at slow, typical and fast, extracted).
 From the repair stage on, the flow's figures use the scaled extraction of
-``eco.rst``. Sign-off 2 is the ``make signoff`` run from a clean checkout.
+``eco.rst``. Sign-off 2 and 3 are ``make signoff`` runs from clean checkouts.
 
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 Run                        Level      Verdict   WNS      Hold   Checks  DRC  Area um2    Record
@@ -76,5 +76,7 @@ sign-off 1, a419235        trg_tile   FAIL      0.188    0.081  26/28   0    490
 sign-off 1, a419235        inari_trg  FAIL      -0.519   0.060  26/30   0    243,471     signoff_both_levels.rst
 sign-off 2, 5276bda        trg_tile   PASS      0.223    0.082  27/27   0    490,481     signoff_release.rst
 sign-off 2, 5276bda        inari_trg  PASS      0.206    0.081  30/30   0    249,747     signoff_release.rst
+sign-off 3, f8e9b54        trg_tile   PASS      0.223    0.082  27/27   0    490,481     signoff_release.rst
+sign-off 3, f8e9b54        inari_trg  PASS      0.206    0.081  30/30   0    249,747     signoff_release.rst
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 

@@ -2,8 +2,13 @@
 Sign-off of both levels from a clean checkout
 ================================================
 
-``make signoff`` ran once, as one command, in a fresh clone of commit
-``5276bda`` with an empty build folder and ``SIGNOFF_ARGS=--record``. It
+``make signoff`` ran as one command in a fresh clone of commit ``5276bda``
+with an empty build folder and ``SIGNOFF_ARGS=--record`` (sign-off 2), and
+again in a fresh clone of ``f8e9b54`` (sign-off 3), after the loop report
+gained its stop conditions and its bad-input test. Both runs gave the same
+verdicts and the same recorded figures, and ``runs/signoff.csv`` did not
+change in the second. The tables below are from sign-off 2, and the times
+of sign-off 3 differ only because other runs shared the machine. It
 built the tile and then the top from their sources to GDS, ran the sign-off
 command on the tile and then on the top, both modes at the slow, typical and
 fast corners, and then the project's own checks, 14 steps in 44.5 minutes.
@@ -26,6 +31,7 @@ scan shift, tile and top           1, 2      pass
 flat timing                        137       pass
 latency on the routed netlists     1         pass, 35 cycles
 strict antennas, bad input         5         pass (the check fails on it)
+loop report, bad inputs            1         pass (sign-off 3 only)
 strict antennas, tile and top      394, 732  pass, 0 markers at each level
 =================================  ========  ==============================================
 
