@@ -209,6 +209,10 @@ test-loop-report: $(BUILD)/trg_tile/6_final.odb scripts/loop_report.tcl scripts/
 	$(call pnr_run,trg_tile,scripts/test_loop_report.tcl,test_loop_report)
 	@grep "^loop report test" $(BUILD)/trg_tile/test_loop_report.log
 
+# Global layer densities by the kit's deck; no level meets them without fill
+density:
+	@status=0; for level in trg_tile inari_trg; do bash scripts/density.sh $$level || status=1; done; exit $$status
+
 # Pictures of the routed levels, cut to 32 colours to keep them small
 IMAGE_WIDTH_trg_tile  := 400
 IMAGE_WIDTH_inari_trg := 1000
@@ -219,4 +223,4 @@ doc/img/%_routed.png: $(BUILD)/%/6_final.odb scripts/routed_image.tcl
 	convert $(BUILD)/$*/6_final.png -colors 32 PNG8:$@
 images: doc/img/trg_tile_routed.png doc/img/inari_trg_routed.png
 
-.PHONY: ci signoff flow-gate check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract
+.PHONY: ci signoff flow-gate check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density

@@ -56,5 +56,9 @@ Sign-off
 ========
 
 Both levels pass the sign-off command (``runs/signoff_release.rst``).
-Sign-off's DRC leaves metal density to the chip, which fills the block as it
-fills the rest of the die.
+Sign-off's DRC leaves the density rules out, and the block carries no fill.
+The kit's density deck finds every metal of the top under its global
+minimum (Metal1 30.6%, Metal2 to Metal5 12.7 to 19.6%, TopMetal1 16.9%,
+TopMetal2 0%, against 35% and 25%), while Activ and GatPoly pass. The chip's
+fill step must fill the block's area on Metal1 to TopMetal2
+(``doc/verification.rst``, Layer density).

@@ -215,6 +215,33 @@ Section loops      4 ns clock                                stops, -2.495 and -
 Strict antennas    one gate on 2 mm of Metal1, no diode      7 markers (Ant.b, Metal1 to TopMetal2)
 =================  ========================================  ==========================================
 
+Layer density
+=============
+
+Sign-off's DRC leaves the kit's density rules out. ``make density``
+(``scripts/density.sh``) runs the kit's density deck on each level's GDS and
+fails when a layer lies outside the kit's range. No fill is inserted by the
+flow, so both levels fail it on the metals. Activ and GatPoly pass. The
+figures below are from the GDS of the clean build of ``f8e9b54``:
+
+=========  ==========  ========  =========  ==========
+Layer      Range (%)   Tile (%)  Top (%)    Result
+=========  ==========  ========  =========  ==========
+Activ      35 to 55    37.95     35.30      pass
+GatPoly    15 or more  20.20     19.76      pass
+Metal1     35 to 60    32.06     30.62      miss
+Metal2     35 to 60    9.69      12.66      miss
+Metal3     35 to 60    11.91     16.15      miss
+Metal4     35 to 60    17.71     19.64      miss
+Metal5     35 to 60    14.78     16.27      miss
+TopMetal1  25 to 70    0         16.90      miss
+TopMetal2  25 to 70    0         0          miss
+=========  ==========  ========  =========  ==========
+
+The rules are global, over the whole layout, so the chip's fill decides them
+in the end. The block's metals will need fill shapes from the chip's fill
+step, or a fill stage of our own, before tape-out.
+
 Not yet run
 ===========
 
