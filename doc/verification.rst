@@ -242,6 +242,15 @@ The rules are global, over the whole layout, so the chip's fill decides them
 in the end. The block's metals will need fill shapes from the chip's fill
 step, or a fill stage of our own, before tape-out.
 
+A trial in a scratch build of ``ecabde2``, not kept, ran the router's
+``density_fill`` with the platform's fill rules (shapes of 2 x 5 um, and
+10 x 5 um on TopMetal1) on the routed tile before extraction. It raised
+Metal2 to 11.68%, Metal3 to 16.10%, Metal4 to 26.34% and Metal5 to 38.16%,
+and placed no shape on Metal1, at a cost of 5 ps of setup. Fill of that
+size passes Metal5 only, so a fill stage would need smaller shapes, down to
+the kit's 1 um filler width, and the DEF's fill cell would have to be
+streamed with the rest.
+
 Not yet run
 ===========
 
