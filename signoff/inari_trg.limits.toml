@@ -66,3 +66,8 @@ max = 48
 [[goal]]
 figure = "bench_readout_cycles"
 max = 3072
+
+# Outline fixed at RTL freeze: 2,566.00 x 1,603.75 um
+[[goal]]
+figure = "die_area_um2"
+max = 4115300

@@ -21,3 +21,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline fixed at RTL freeze: 577.44 x 1,205.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 696300
