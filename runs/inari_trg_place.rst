@@ -24,14 +24,34 @@ before the tile's own views existed, ended with::
     such as u_ring.g_channel\[0\].g_bank\[0\].u_sram.u_macro/A_DOUT[24].
 
 All 384 read data pins were behind a repair buffer (``rebuffer*``) in front
-of their capture flop. The kit's SRAM Liberty gives A_DOUT
-``max_capacitance : "6.4e-14"`` in a library whose unit is the pF, so no wire
-can meet it, and every repair adds a buffer to the read path, which is the
-critical one. The flow now reads a run-time copy of the SRAM views without
-that line (``flow/inari_trg/config.tcl``), and the constraints hold the pins
-to 64 fF instead. The warning and the buffers are gone, and the worst setup
-slack of that run went from 0.286 ns to 0.517 ns. Sign-off reads the kit's
-view, so these pins need a listed macro-pin limit there.
+of their capture flop. The flow platform's copy of the SRAM Liberty gives
+A_DOUT ``max_capacitance : "6.4e-14"`` in a library whose unit is the pF, so
+no wire can meet it, and every repair adds a buffer to the read path, which
+is the critical one. The kit's own view (its reference libraries) gives
+``max_capacitance : 0.064``, that is 64 fF. The flow now reads a run-time
+copy of the platform's SRAM views without that line
+(``flow/inari_trg/config.tcl``), and the constraints set the kit's own 64 fF
+on those pins. The warning and the buffers are gone, and the worst setup
+slack of that run went from 0.286 ns to 0.517 ns.
+
+Which copy each step reads:
+
+============  =============================================  ==============
+Step          SRAM Liberty read                              A_DOUT limit
+============  =============================================  ==============
+Synthesis     platform copy, slow corner                     "6.4e-14" pF
+                                                             (not repaired
+                                                             in synthesis)
+Layout        run-time copy of the platform's, line removed  64 fF from the
+                                                             constraints
+Sign-off      its own copy, equal to the kit's reference     0.064 pF
+              view at each corner                            (64 fF)
+============  =============================================  ==============
+
+Sign-off's electrical check on the routed top, run without any macro-pin
+entry, reads "at most 64" fF on these pins at every corner and passes
+(worst ``A_DOUT[47]`` 9.85 fF at the slow corner). So sign-off needs no
+listed macro-pin limit, and none is given.
 
 Crossing bounds in synthesis
 ============================

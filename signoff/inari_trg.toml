@@ -30,11 +30,6 @@ output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The kit's view limits the read data pins to 0.064 fF, which no wire meets
-[[timing.macro_pin]]
-name = ["u_ring.*.u_macro/A_DOUT*"]
-reason = "the SRAM view's capacitance limit on A_DOUT is below any wire; the constraints hold these pins to 64 fF"
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 

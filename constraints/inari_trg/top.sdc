@@ -34,8 +34,9 @@ if {![info exists port_drivers] || $port_drivers} {
 set_load 0.010 [all_outputs]
 
 # SRAM read data
-# The kit's Liberty limits A_DOUT to 6.4e-14 pF, which no wire meets; these
-# pins are held to 64 fF here instead.
+# The flow platform's copy of the SRAM Liberty limits A_DOUT to 6.4e-14 pF,
+# which no wire meets, and the layout reads it without that line. This sets
+# the kit's own figure of 0.064 pF from its reference view in its place.
 set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x48_c2_bm_bist" *]
 set sram_outputs [get_pins -of_objects $srams -filter "direction == output"]
 set_max_capacitance 0.064 $sram_outputs
@@ -88,9 +89,10 @@ if {$scan_state eq "1"} {
 
 # Resets
 # Both resets are asserted asynchronously and released through a synchronizer
-# in their own domain, so the ports have no clock. Their wires are bounded to
-# one period of the domain they reset (all its flops in shift, where test_mode
-# bypasses the synchronizers); a hold check on them has no meaning.
+# in their own domain, so the ports have no clock. Their wires are bounded,
+# rst_core_n to one clk_core period and rst_cfg_n to half a clk_cfg period,
+# to the synchronizers and, in shift where test_mode bypasses those, to every
+# flop of the domain. A hold check on them has no meaning.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay [expr {0.5 * $cfg_period}] -ignore_clock_latency -from [get_ports rst_cfg_n]
@@ -98,10 +100,11 @@ set_false_path -hold -from [get_ports rst_cfg_n]
 
 # Clock-domain crossings
 # clk_core and clk_cfg are asynchronous in normal operation, and every path
-# between them ends in the register block. Requests and acknowledges go
-# through two-flop synchronizers. Shadow values and the status snapshot are
-# held by the handshake from before the request until after the acknowledge,
-# and are loaded two or more destination edges after the synchronized request.
+# between them runs between the register block and the core control.
+# Requests and acknowledges go through two-flop synchronizers. Shadow values
+# and the status snapshot are held by the handshake from before the request
+# until after the acknowledge, and are loaded on the synchronized request or
+# acknowledge, two or more destination edges after they settled.
 # Each crossing is bounded to one clk_core period, well inside that margin,
 # and has no hold check, since the two edges have no fixed relation. The
 # bounds end on D pins, so the scan paths into the same flops stay timed.

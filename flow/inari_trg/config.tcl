@@ -44,9 +44,9 @@ set scan_tail_exclude {*sync*.meta* u_core_reset.* u_cfg_reset.*}
 set buffer_port_cells 1
 
 # SRAM views
-# The kit's SRAM Liberty limits A_DOUT to 6.4e-14 in its unit of pF, which no
-# wire meets (read as farads it would be 64 fF). The flow reads a run-time copy
-# without that line, and the SDC holds those pins to 64 fF instead.
+# The platform's copy of the SRAM Liberty limits A_DOUT to 6.4e-14 in its unit
+# of pF, which no wire meets; the kit's own view gives 0.064 pF. The flow reads
+# a run-time copy without that line, and the SDC sets the kit's 64 fF.
 file mkdir $build_dir
 foreach corner [dict keys $liberty] {
   set views {}
