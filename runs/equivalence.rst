@@ -67,7 +67,8 @@ Run   Job                                   Wall (s)  End
 
 Run 2 ended on a control hazard: the clear of a register may pulse in the
 netlist where it cannot in the RTL. The checker's own lines of these runs
-are kept in ``tools/eqcheck/run_excerpts.txt``. The clear in question is the
+are kept with its make include in ``tools/`` (``tools/README.rst`` lists
+them). The clear in question is the
 tile's internal reset, which the reset synchronizer (``trg_reset_sync``)
 takes from ``rst_out_n = test_mode ? rst_in_n : stage2``. Synthesis builds
 this mux of gates, and warns that its output may switch twice when the select
@@ -94,5 +95,5 @@ tile final netlist without     ``_361_`` nand2 to nor2              24.5      no
 =============================  ===================================  ========  =================
 
 The top's change reached the address of a ring SRAM, and the tile's
-``trig_local``. The checker's lines of both runs are in
-``tools/eqcheck/run_excerpts.txt``.
+``trig_local``. The checker's lines of both runs are kept in ``tools/``
+beside those above.

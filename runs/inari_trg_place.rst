@@ -56,8 +56,8 @@ listed macro-pin limit, and none is given.
 Crossing bounds in synthesis
 ============================
 
-The first synthesis of the top stopped with exit code 2 on eight SDC-002
-warnings: the crossing bounds named flop pins by the flat netlist's names
+The first synthesis of the top stopped with exit code 2 on eight warnings
+that a constraint line could not be applied: the crossing bounds named flop pins by the flat netlist's names
 (``u_core_ctrl.staged_*``), while synthesis still sees the hierarchy
 (``u_core_ctrl/staged_*``), so every bound was dropped and the synthesizer
 timed the shadow-to-staging paths as a 6.667 ns path (missed by 0.68 ns).
