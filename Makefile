@@ -35,7 +35,7 @@ GDS_FILES_trg_tile  := $(GDS_FILES)
 synth_inputs     = $(RTL_$(1)) $(SYNTH_SCRIPT) $(wildcard constraints/$(1)/*.sdc) $(VIEWS_$(1))
 # Scripts that stage scripts and hooks source; a change to any redoes the stages
 hook_sources     = $(wildcard scripts/*.tcl)
-layout_inputs    = flow/common.tcl flow/scripts/$(2).tcl $(wildcard flow/$(1)/config.tcl) \
+layout_inputs    = flow/common.tcl tools/router_steps.tcl flow/scripts/$(2).tcl $(wildcard flow/$(1)/config.tcl) \
                    $(wildcard flow/$(1)/$(2)_pre.tcl flow/$(1)/$(2)_post.tcl) \
                    $(wildcard constraints/$(1)/*.sdc) $(VIEWS_$(1)) $(hook_sources)
 floorplan_inputs = $(call layout_inputs,$(1),floorplan) flow/scripts/scan_swap.tcl \

@@ -6,6 +6,7 @@ set platform  $::env(PLATFORM_DIR)
 set level_dir flow/$level
 set sdc_file  constraints/$level/flow.sdc
 set clock_tree_built 0
+source tools/router_steps.tcl
 
 # Views
 set sram RM_IHPSG13_1P_256x48_c2_bm_bist

@@ -11,7 +11,7 @@ run_hook cts_pre
 
 # Liberty's fanout limit of 8 binds the clock pins too, so the clusters stay
 # within it
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+build_clock_tree $cts_cluster_size $cts_max_skew
 report_cts -out_file $build_dir/4_2_cts.cts.rpt
 
 # The port budgets count from the tree's mean arrival from here on

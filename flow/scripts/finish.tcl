@@ -17,9 +17,9 @@ write_corner_spefs $build_dir/6_final
 read_corner_spefs $build_dir/6_final
 
 set summary [open $build_dir/6_final.checks.txt w]
-puts $summary "wiring_faults [check_wiring]"
+puts $summary "wiring_faults [count_wiring_faults]"
 puts $summary "antenna_violations [check_antennas -report_file $build_dir/6_final.antenna.rpt]"
-detailed_route -check_only -output_drc $build_dir/6_final.drc.rpt
+write_route_drc $build_dir/6_final.drc.rpt
 set drc [open $build_dir/6_final.drc.rpt]
 puts $summary "route_drc_violations [regexp -all -line {^\s*violation type} [read $drc]]"
 close $drc
