@@ -80,13 +80,33 @@ if {[info exists ::env(VIEW_CHECK)] && $::env(VIEW_CHECK)} {
   exit
 }
 
-read_views
-read_db $database_dir/6_final.odb
+# Flat session at the top: the tiles' own netlists and parasitics in place of
+# their timing views, so that their registers show as a group of their own
+set flat [expr {$level eq "inari_trg" && [info exists ::env(FLAT)] && $::env(FLAT)}]
+set suffix [expr {$flat ? ".flat" : ""}]
+if {$flat} {
+  foreach file [dict get $liberty $corner] {
+    if {![string match *trg_tile* $file]} {
+      read_liberty $file
+    }
+  }
+  read_verilog $database_dir/6_final.v
+  read_verilog $tile_dir/6_final.v
+  link_design inari_trg
+  read_spef $database_dir/6_final.$corner.spef
+  foreach tile [get_cells -filter "ref_name == trg_tile"] {
+    read_spef -path [get_full_name $tile] $tile_dir/6_final.$corner.spef
+  }
+  set header "# made by scripts/clock_insertion.tcl from $database_dir/6_final.v and $tile_dir/6_final.v with their $corner SPEF, commit $commit"
+} else {
+  read_views
+  read_db $database_dir/6_final.odb
+  read_spef $database_dir/6_final.$corner.spef
+  set header "# made by scripts/clock_insertion.tcl from $database_dir/6_final.odb and 6_final.$corner.spef, commit $commit"
+}
 set clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $database_dir/6_final.$corner.spef
-set header "# made by scripts/clock_insertion.tcl from $database_dir/6_final.odb and 6_final.$corner.spef, commit $commit"
 
 # Rising arrival at a pin, early and late
 proc clock_arrival {pin clock} {
@@ -100,6 +120,9 @@ proc clock_arrival {pin clock} {
 }
 
 proc pin_group {pin} {
+  if {$::flat && [string match u_tile*/* [get_full_name $pin]]} {
+    return "tile_flop"
+  }
   set master [get_property [get_cells -of_objects $pin] ref_name]
   switch -glob $master {
     RM_IHPSG13_*   { return sram }
@@ -112,8 +135,8 @@ proc pin_group {pin} {
 }
 
 # Sinks of each clock
-set table [open $out_dir/clock_insertion.$corner.txt w]
-set detail [open $out_dir/clock_insertion.$corner.csv w]
+set table [open $out_dir/clock_insertion.$corner$suffix.txt w]
+set detail [open $out_dir/clock_insertion.$corner$suffix.csv w]
 puts $table $header
 puts $table [format "%-9s %-6s %-9s %6s %7s %7s %7s %7s" \
   clock corner group pins min mean max "early"]
@@ -131,7 +154,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     dict lappend groups $group $arrival
     puts $detail [format "%s,%s,%s,%.4f,%.4f" $clock $group [get_full_name $pin] {*}$arrival]
   }
-  foreach group {register lockup gate sram tile} {
+  foreach group {register lockup gate sram tile tile_flop} {
     if {![dict exists $groups $group]} continue
     set early [lmap entry [dict get $groups $group] { lindex $entry 0 }]
     set late [lmap entry [dict get $groups $group] { lindex $entry 1 }]
@@ -147,6 +170,9 @@ close $detail
 puts $table ""
 puts $table "# min, mean and max of the late arrival in ns, early is the mean early arrival"
 close $table
+if {$flat} {
+  exit
+}
 
 # Tree of each clock from its port: buffer levels, cells, wire
 set tree [open $out_dir/clock_tree.$corner.txt w]
