@@ -194,8 +194,10 @@ flow-gate: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gate.func.txt)
 signoff:
 	bash scripts/checks.sh signoff
 
-check-floorplan: $(BUILD)/trg_tile/3_place.odb $(BUILD)/inari_trg/3_place.odb
-	python3 scripts/check_floorplan.py
+# Floorplan targets on the final layouts, and the keep-out in the top's
+# abstract and merged GDS
+check-floorplan: $(BUILD)/trg_tile/6_final.odb $(BUILD)/inari_trg/6_final.gds $(BUILD)/inari_trg/inari_trg.lef
+	python3 scripts/check_floorplan.py --final
 test-check-floorplan:
 	bash scripts/test_check_floorplan.sh
 

@@ -188,3 +188,27 @@ proc adopt_region_cells {} {
   }
   puts "regions: $adopted cells joined the region they lie in"
 }
+
+# Fill cells beside the keep-out
+# The kit's cells draw their wells past their outline (NWell by 0.24 um), so
+# the filler at the end of each row along the keep-out reaches into it. Those
+# fillers are taken out again, and the rows end one filler short of the edge.
+proc clear_keepout_fill {} {
+  if {![info exists ::keepout_size]} return
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set margin [expr {round(0.48 * $dbu)}]
+  set x0 [expr {[$die xMax] - round($::keepout_size * $dbu) - $margin}]
+  set y0 [expr {[$die yMax] - round($::keepout_size * $dbu) - $margin}]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box yMax] > $y0} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "keep-out: $removed fill cells beside it removed"
+}

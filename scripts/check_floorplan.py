@@ -364,6 +364,132 @@ def check_keepout(report, design, macros, lef_vias):
                   "Metal1-Metal5", not missing)
 
 
+def keepout_region(die):
+    """The keep-out box and the L-shaped remainder of the outline, in nanometres."""
+    import klayout.db as db
+    width, height = round(die[2] * 1000), round(die[3] * 1000)
+    size = round(KEEPOUT * 1000)
+    corner = db.Box(width - size, height - size, width, height)
+    return db.Region(corner), db.Region(db.Box(0, 0, width, height)) - db.Region(corner)
+
+
+def lef_shapes(path, macro):
+    """Pin and obstruction shapes of one macro of a LEF: (layer, kind, polygon in nm)."""
+    import klayout.db as db
+    shapes = []
+    size = None
+    inside = False
+    kind = layer = None
+    with open(path) as handle:
+        text = handle.read()
+    for statement in re.split(r";|\n(?=\s*[A-Z])", text):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == macro
+            continue
+        if not inside:
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == macro:
+            break
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            kind = "pin " + words[1]
+        elif words[0] == "OBS":
+            kind = "obstruction"
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] in ("RECT", "POLYGON") and kind:
+            values = [round(float(v) * 1000) for v in words[1:] if not v.startswith("MASK")]
+            points = [db.Point(values[i], values[i + 1]) for i in range(0, len(values) - 1, 2)]
+            if words[0] == "RECT":
+                polygon = db.Polygon(db.Box(points[0], points[1]))
+            else:
+                polygon = db.Polygon(points)
+            shapes.append((layer, kind, polygon))
+    return size, shapes
+
+
+def check_abstract_keepout(report, path, die):
+    """The top's LEF: nothing on a kept-out layer inside the corner, and an L-shaped OVERLAP outline."""
+    import klayout.db as db
+    corner, remainder = keepout_region(die)
+    kept_out = set(LOW_METALS + LOW_CUTS + ["TopMetal1"])
+    try:
+        size, shapes = lef_shapes(path, "inari_trg")
+    except (OSError, ValueError, IndexError) as error:
+        report.fail("keepout_lef_shapes", f"can't read {path}: {error}")
+        return
+    if size is None or not shapes:
+        report.fail("keepout_lef_shapes", f"no macro inari_trg with shapes in {path}")
+        return
+    print(f"{'':10s} {'abstract':24s} {path}")
+    hits = [(layer, kind) for layer, kind, polygon in shapes
+            if layer in kept_out and not (db.Region(polygon) & corner).is_empty()]
+    for layer, kind in hits[:5]:
+        print(f"{'':10s} {'':24s} in the keep-out: {kind} on {layer}")
+    report.figure("keepout_lef_shapes", str(len(hits)), "0 on Metal1-TopMetal1", not hits)
+    outline = db.Region([polygon for layer, kind, polygon in shapes if layer == "OVERLAP"])
+    exact = not outline.is_empty() and (outline ^ remainder).is_empty()
+    report.figure("keepout_lef_overlap", "L-shaped, corner free" if exact else
+                  ("none" if outline.is_empty() else "not the outline less the corner"),
+                  "outline less the corner", exact)
+
+
+def gds_layers(names):
+    """GDS layer numbers of the named layers, every datatype, from the platform's map."""
+    numbers = defaultdict(set)
+    with open(f"{PLATFORM}/sg13g2.map") as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 4 and not words[0].startswith("#") and words[0] in names:
+                numbers[words[0]].add(int(words[2]))
+    return numbers
+
+
+def check_gds_keepout(report, path, die):
+    """The top's merged GDS: no cell and no shape on Metal1-TopMetal1 or their vias inside the corner."""
+    import klayout.db as db
+    corner, _ = keepout_region(die)
+    names = LOW_METALS + LOW_CUTS + ["TopMetal1"]
+    layout = db.Layout()
+    try:
+        layout.read(path)
+        numbers = gds_layers(names)
+    except (OSError, RuntimeError) as error:
+        report.fail("keepout_gds_shapes", f"can't read {path}: {error}")
+        return
+    missing = [name for name in names if name not in numbers]
+    top = layout.cell("inari_trg")
+    if top is None or missing:
+        report.fail("keepout_gds_shapes", f"no cell inari_trg in {path}" if top is None else
+                    "no layer number for " + " ".join(missing))
+        return
+    print(f"{'':10s} {'gds':24s} {path}")
+    scale = 1.0 / (layout.dbu * 1000)
+    area = db.Box(*(round(v * scale) for v in (corner.bbox().left, corner.bbox().bottom,
+                                               corner.bbox().right, corner.bbox().top)))
+    region = db.Region(area)
+    cells = [instance for instance in top.each_overlapping_inst(area)
+             if not (db.Region(instance.bbox()) & region).is_empty()]
+    for instance in cells[:5]:
+        print(f"{'':10s} {'':24s} in the keep-out: cell {instance.cell.name}")
+    report.figure("keepout_gds_cells", str(len(cells)), "0", not cells)
+    hits = defaultdict(int)
+    for info in layout.layer_infos():
+        name = next((n for n in names if info.layer in numbers[n]), None)
+        if name is None:
+            continue
+        shapes = db.Region(top.begin_shapes_rec_overlapping(layout.layer(info), area)) & region
+        if not shapes.is_empty():
+            hits[name] += shapes.count()
+    for name, count in hits.items():
+        print(f"{'':10s} {'':24s} in the keep-out: {count} shapes on {name}")
+    report.figure("keepout_gds_shapes", str(sum(hits.values())), "0 on Metal1-TopMetal1", not hits)
+
+
 def check_macros(report, design, macros):
     srams = [c for c in design["components"].values() if c["master"] == SRAM and c["at"]]
     rows = defaultdict(list)
@@ -459,6 +585,10 @@ def main():
                         "(default build/LEVEL/2_floorplan.def, or --def when that is given)")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL/config.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF (default: kit, SRAM and tile)")
+    parser.add_argument("--final", action="store_true",
+                        help="also hold the top's abstract LEF and final GDS to the keep-out")
+    parser.add_argument("--abstract", help="top's abstract LEF (default build/inari_trg/inari_trg.lef)")
+    parser.add_argument("--gds", help="top's final GDS (default build/inari_trg/6_final.gds)")
     args = parser.parse_args()
     levels = args.level or list(TARGETS)
     if (args.def_file or args.settings) and len(levels) != 1:
@@ -498,6 +628,9 @@ def main():
         if level == "inari_trg":
             check_aspect(report, design)
             check_keepout(report, design, macros, lef_vias)
+            if args.final or args.abstract or args.gds:
+                check_abstract_keepout(report, args.abstract or "build/inari_trg/inari_trg.lef", design["die"])
+                check_gds_keepout(report, args.gds or "build/inari_trg/6_final.gds", design["die"])
             check_macros(report, design, macros)
         check_scan(report, level, design, macros)
         misses += report.misses

@@ -50,7 +50,7 @@ ci)
     done
 
     # Floorplan and scan targets, and the check itself on bad inputs
-    step floorplan python3 scripts/check_floorplan.py
+    step floorplan make THREADS=4 check-floorplan
     step floorplan_bad_inputs bash scripts/test_check_floorplan.sh
     ;;
 signoff)
@@ -62,7 +62,8 @@ signoff)
     done
 
     # The project's own checks on the final netlists and layouts
-    step floorplan python3 scripts/check_floorplan.py
+    step floorplan make THREADS=4 check-floorplan
+    step floorplan_bad_inputs bash scripts/test_check_floorplan.sh
     step xcheck_rtl bash tests/xcheck/run.sh rtl
     step xcheck_netlist bash tests/xcheck/run.sh netlist build/inari_trg/6_final.v build/trg_tile/6_final.v
     step scan_trg_tile bash tests/scan/run.sh trg_tile

@@ -12,6 +12,11 @@ if [ ! -d "${cases[0]}" ]; then
 fi
 for case in "${cases[@]}"; do
     item=$(cat "$case/expect")
+    if [ -f "$case/prepare.py" ] && ! python3 "$case/prepare.py"; then
+        echo "FAIL  $case: its input could not be written"
+        status=1
+        continue
+    fi
     output=$(python3 scripts/check_floorplan.py $(cat "$case/args"))
     code=$?
     if [ $code -ne 0 ] && grep -Eq "^[a-z_]+ +$item .* MISS\$" <<<"$output"; then

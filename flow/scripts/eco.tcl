@@ -139,6 +139,7 @@ proc eco_round {round} {
 
   global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
   filler_placement $fill_cells
+  clear_keepout_fill
   global_connect
   check_placement -verbose
   detailed_route -output_drc $build_dir/5_3_eco.drc.rpt \

@@ -13,6 +13,7 @@ run_hook route_pre
 
 # Fill cells only: decap cells next to some cells break rule M1.b
 filler_placement $fill_cells
+clear_keepout_fill
 global_connect
 check_placement -verbose
 
