@@ -2,7 +2,12 @@
 # a chain ending on a synchronizer's first stage
 
 source flow/common.tcl
-load_stage 4_1_stitch
+if {[info exists ::env(SCAN_SOURCE_DB)]} {
+  read_views
+  read_db $::env(SCAN_SOURCE_DB)
+} else {
+  load_stage 4_1_stitch
+}
 source scripts/top_scan_check.tcl
 set block [ord::get_db_block]
 

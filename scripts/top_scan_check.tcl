@@ -1,5 +1,9 @@
 # Walk of the inari_trg scan chains from each scan_out back to its scan_in
 
+if {![llength [info procs check_sequential_cells]]} {
+  source scripts/scan_check.tcl
+}
+
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -41,14 +45,19 @@ proc scan_clock_root {iterm} {
 }
 
 # Returns the number of faults found and prints each one. A chain must run
-# from scan_in[k] through the two tile chains the RTL gives it, every top scan
-# flop must lie on exactly one chain, a latch clocked by the clock before it
-# must stand wherever the clock changes, and the last flop must be a clk_core
-# flop that no exclusion pattern names.
+# from scan_in[k] through the two tile chains the RTL gives it, every top
+# flip-flop must lie on exactly one chain, a latch clocked by the clock before
+# it must stand wherever the clock changes, and the last flop must be a
+# clk_core flop that no exclusion pattern names. Every other sequential cell
+# needs a reason, and every clock gate must pass its clock in shift.
 proc check_top_chains {chain_count exclude} {
+  if {![info exists ::scan_library]} {
+    read_scan_library
+  }
   set block [ord::get_db_block]
   set faults {}
   set visited [dict create]
+  set latch_reasons [dict create]
 
   for {set k 0} {$k < $chain_count} {incr k} {
     set net [[$block findBTerm scan_out\[$k\]] getNet]
@@ -78,23 +87,38 @@ proc check_top_chains {chain_count exclude} {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[$inst findITerm SCD] ne "NULL"} {
+      set kind [cell_kind $inst]
+      set scan_data [cell_info [$inst getMaster] test_scan_in]
+      if {$kind eq "flop" && $scan_data ne ""} {
         set name [$inst getName]
         if {[dict exists $visited $name]} {
           lappend faults "chain $k: $name already on chain [dict get $visited $name]"
           break
         }
         dict set visited $name $k
-        lappend elements [list flop [scan_clock_root [$inst findITerm CLK]] $name]
-        set net [[$inst findITerm SCD] getNet]
-      } elseif {[string match sg13g2_dllrq_* $master]} {
-        lappend elements [list latch [scan_clock_root [$inst findITerm GATE_N]] [$inst getName]]
-        set reset [[$inst findITerm RESET_B] getNet]
-        set tie [expr {$reset eq "NULL" ? "NULL" : [scan_driver $reset]}]
-        if {$tie eq "NULL" || [[[$tie getInst] getMaster] getName] ne "sg13g2_tiehi"} {
-          lappend faults "chain $k: [$inst getName] RESET_B not tied high"
+        set clock [function_pins [cell_info [$inst getMaster] clocked_on]]
+        lappend elements [list flop [scan_clock_root [$inst findITerm $clock]] $name]
+        set net [[$inst findITerm $scan_data] getNet]
+      } elseif {$kind eq "latch"} {
+        set name [$inst getName]
+        if {[dict exists $latch_reasons $name]} {
+          lappend faults "chain $k: latch $name met twice"
+          break
         }
-        set net [[$inst findITerm D] getNet]
+        dict set latch_reasons $name "latch on chain $k"
+        set enable [function_pins [cell_info [$inst getMaster] enable]]
+        lappend elements [list latch [scan_clock_root [$inst findITerm $enable]] $name]
+        set clear [cell_info [$inst getMaster] clear]
+        if {$clear ne ""} {
+          set sets {}
+          foreach pin [function_pins $clear] {
+            dict set sets $pin [net_values [[$inst findITerm $pin] getNet] {}]
+          }
+          if {[function_values $clear $sets] ne "0"} {
+            lappend faults "chain $k: $name reset ($clear) is not held inactive"
+          }
+        }
+        set net [[$inst findITerm [cell_info [$inst getMaster] data_in]] getNet]
       } elseif {$master eq "trg_tile"} {
         set pin [[$driver getMTerm] getName]
         if {![regexp {^scan_out\[(\d+)\]$} $pin -> index]} {
@@ -140,6 +164,9 @@ proc check_top_chains {chain_count exclude} {
         if {$clock ne $before_clock} {
           lappend faults "chain $k: $name opens on $clock after $before_name of $before_clock"
         }
+        set after [lindex $forward [expr {$index + 1}]]
+        dict set latch_reasons $name [format "lockup latch on chain %d, %s (%s) to %s (%s)" \
+          $k $before_name $before_clock [lindex $after 2] [lindex $after 1]]
       } elseif {$clock ne $before_clock && $before_kind ne "latch"} {
         lappend faults "chain $k: $before_name ($before_clock) to $name ($clock) with no lockup latch"
       }
@@ -149,14 +176,18 @@ proc check_top_chains {chain_count exclude} {
       $k $flops $latches [join [lreverse $tile_chains] " "] [lindex $elements 0 2]]
   }
 
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $visited [$inst getName]]} {
-      lappend faults "[$inst getName] is on no chain"
-    }
-  }
   foreach fault $faults {
     puts "scan check: $fault"
   }
-  puts "scan check: [llength $faults] faults"
-  return [llength $faults]
+  set count [llength $faults]
+
+  set members [dict create]
+  dict for {name chain} $visited {
+    dict set members $name "chain $chain"
+  }
+  set members [dict merge $members $latch_reasons]
+  incr count [check_sequential_cells $block $members]
+  incr count [check_clock_gates $block]
+  puts "scan check: $count faults"
+  return $count
 }

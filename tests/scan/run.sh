@@ -43,8 +43,32 @@ stitched_netlist() {
   return 1
 }
 
-scan_flops() {
-  grep -cE '^\s*sg13g2_sdf[a-z0-9_]*\s' "$1"
+# Sequential cells of the library: name, kind (flop, latch, gate) and the
+# clock gate's output pin
+library=$build/sequential_cells.txt
+awk '
+  /^[ \t]*cell[ \t]*\(/ { cell = $0; sub(/^[^(]*\([ \t"]*/, "", cell); sub(/[ \t"]*\).*$/, "", cell) }
+  /^[ \t]*pin[ \t]*\(/ { pin = $0; sub(/^[^(]*\([ \t"]*/, "", pin); sub(/[ \t"]*\).*$/, "", pin) }
+  /^[ \t]*ff[ \t]*\(/ && kind[cell] == "" { kind[cell] = "flop" }
+  /^[ \t]*latch[ \t]*\(/ && kind[cell] == "" { kind[cell] = "latch" }
+  /clock_gating_integrated_cell[ \t]*:/ { kind[cell] = "gate" }
+  /clock_gate_out_pin[ \t]*:[ \t]*"?true/ { out[cell] = pin }
+  END { for (c in kind) if (kind[c] != "") print c, kind[c], (c in out ? out[c] : "-") }
+' "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib" > "$library"
+
+# Instances of the library's sequential cells in a netlist: cell, kind, name
+sequential_cells() {
+  awk 'NR == FNR { kind[$1] = $2; next } ($1 in kind) { print $1, kind[$1], $2 }' "$library" "$1"
+}
+
+count_kind() {
+  sequential_cells "$1" | awk -v kind="$2" '$2 == kind' | wc -l
+}
+
+# Clock gate outputs as hierarchical references under dut, prefix $2
+gate_references() {
+  sequential_cells "$1" | awk -v prefix="$2" 'NR == FNR { out[$1] = $3; next }
+    $2 == "gate" { name = $3; sub(/^\\/, "", name); print prefix "\\" name " ." out[$1] }' "$library" -
 }
 
 case "$level" in
@@ -52,14 +76,20 @@ case "$level" in
     netlist=${2:-$(stitched_netlist trg_tile)} || { echo "scan $level: FAIL"; exit 1; }
     sources=("$netlist")
     define=""
-    expected=$(scan_flops "$netlist")
+    expected=$(count_kind "$netlist" flop)
+    latches=$(count_kind "$netlist" latch)
+    gates=$(gate_references "$netlist" "")
     ;;
   inari_trg)
     netlist=${2:-$(stitched_netlist inari_trg)} || { echo "scan $level: FAIL"; exit 1; }
     tile=${3:-$(stitched_netlist trg_tile)} || { echo "scan $level: FAIL"; exit 1; }
     sources=("$netlist" "$tile" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
     define="+define+SCAN_TOP"
-    expected=$(( $(scan_flops "$netlist") + 4 * $(scan_flops "$tile") ))
+    tiles=$(awk '$1 == "trg_tile" { print $2 }' "$netlist")
+    tile_count=$(echo "$tiles" | wc -w)
+    expected=$(( $(count_kind "$netlist" flop) + tile_count * $(count_kind "$tile" flop) ))
+    latches=$(( $(count_kind "$netlist" latch) + tile_count * $(count_kind "$tile" latch) ))
+    gates=$(gate_references "$netlist" ""; for name in $tiles; do gate_references "$tile" "$name."; done)
     ;;
   *)
     echo "scan: unknown level $level"
@@ -69,6 +99,24 @@ esac
 
 files=$build/$level.f
 log=$build/$level.log
+
+# Clock gates for the testbench, each of whose outputs must follow the clock
+# through the whole shift
+mkdir -p "$build/$level"
+gate_file=$build/$level/scan_gates.svh
+gate_count=$(echo "$gates" | grep -c .)
+{
+  echo "localparam int GATES = $gate_count;"
+  echo "wire [GATES-1:0] gate_clock;"
+  index=0
+  echo "$gates" | grep . | while read -r reference pin; do
+    echo "assign gate_clock[$index] = dut.$reference $pin;"
+    index=$((index + 1))
+  done
+  echo "localparam string GATE_NAMES [GATES] = '{"
+  echo "$gates" | grep . | awk '{ gsub(/\\/, ""); printf "%s \"%s\"\n", (NR > 1 ? "," : " "), $1 }'
+  echo "};"
+} > "$gate_file"
 : > "$files"
 for file in "${sources[@]}"; do
   if [ ! -s "$file" ]; then
@@ -79,10 +127,14 @@ for file in "${sources[@]}"; do
   realpath "$file" >> "$files"
 done
 [ -n "$define" ] && echo "$define" >> "$files"
+if [ "$gate_count" -gt 0 ]; then
+  echo "+define+SCAN_GATES" >> "$files"
+  echo "+incdir+$build/$level" >> "$files"
+fi
 echo "-v $cells/sg13g2_stdcell.v" >> "$files"
 echo "-v $cells/sg13g2_udp.v" >> "$files"
 echo "scan $level: ${sources[*]:0:2}"
-echo "scan $level: $expected scan flops in the netlist"
+echo "scan $level: $expected flip-flops, $latches latches and $gate_count clock gates in the netlist"
 
 start=$SECONDS
 timeout "$limit" make -s -C "$root" -f tools/checks.mk scan-sim FILES="$files" LOG="$log" NETLIST=1
@@ -101,7 +153,7 @@ if ! grep -q '^scan_tb: PASS$' "$log" || grep -q '^scan_tb: FAIL' "$log"; then
   exit 1
 fi
 if [ "$total" != "$expected" ]; then
-  echo "scan $level: FAIL, the chains hold $total flops and the netlist $expected"
+  echo "scan $level: FAIL, the chains hold $total flops and the netlist $expected flip-flops"
   exit 1
 fi
-echo "scan $level: PASS, every scan flop on a chain"
+echo "scan $level: PASS, every flip-flop on a chain and every clock gate open in shift"

@@ -59,6 +59,30 @@ module scan_tb;
   );
 `endif
 
+  // Clock gates: with scan_en and test_mode high every gate output must
+  // rise once for each clock edge of the flush
+`ifdef SCAN_GATES
+  `include "scan_gates.svh"
+  bit counting = 1'b0;
+  int clock_edges = 0;
+  int gate_edges [GATES];
+
+  always @(posedge clk) begin
+    if (counting) begin
+      clock_edges++;
+    end
+  end
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate
+    // A rise to an unknown value is no clock edge
+    always @(posedge gate_clock[g]) begin
+      if (counting && gate_clock[g] === 1'b1) begin
+        gate_edges[g]++;
+      end
+    end
+  end
+`endif
+
   int errors = 0;
   int known_after [CHAINS];
   int marker_after [CHAINS];
@@ -99,6 +123,9 @@ module scan_tb;
     // Flush with zeros from the unknown start. A chain of L flops gives
     // unknown values on its first L shifts and zeros from then on.
     for (int n = 0; n < MAX_LENGTH + 2; n++) begin
+`ifdef SCAN_GATES
+      counting <= n >= 2;
+`endif
       shift('0, seen);
       for (int k = 0; k < CHAINS; k++) begin
         if (known_after[k] < 0 && !$isunknown(seen[k])) begin
@@ -110,6 +137,16 @@ module scan_tb;
         end
       end
     end
+
+`ifdef SCAN_GATES
+    counting <= 1'b0;
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_edges[g] != clock_edges) begin
+        fail($sformatf("clock gate %s passed %0d of %0d clock edges in shift", GATE_NAMES[g], gate_edges[g], clock_edges));
+      end
+    end
+    $display("scan_tb: %0d clock gates, %0d clock edges counted in shift", GATES, clock_edges);
+`endif
 
     // Marker: one 1 into every chain, counted out
     for (int n = 0; n < MAX_LENGTH + 2; n++) begin
