@@ -97,8 +97,8 @@ $(1)-groute: $(BUILD)/$(1)/5_1_groute.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
 $(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
-$(1)-scan-check: PNR_ENV = SCAN_CHECK_STAGE=6_final
-$(1)-scan-check: $(BUILD)/$(1)/6_final.odb scripts/scan_check.tcl
+$(1)-scan-check: private PNR_ENV = SCAN_CHECK_STAGE=6_final
+$(1)-scan-check: $(BUILD)/$(1)/6_final.odb scripts/scan_check.tcl scripts/top_scan_check.tcl
 	$$(call pnr_run,$(1),scripts/scan_check.tcl,6_final.scan)
 $(1)-clean:
 	rm -rf $(BUILD)/$(1)
@@ -130,13 +130,14 @@ $(BUILD)/trg_tile/trg_tile_fast.lib: $(BUILD)/trg_tile/$(ABSTRACT_SOURCE).odb fl
 	$(call pnr_run,trg_tile,flow/scripts/abstract.tcl,abstract_fast)
 $(BUILD)/trg_tile/trg_tile_typ.lib: $(BUILD)/trg_tile/$(ABSTRACT_SOURCE).odb flow/scripts/abstract.tcl
 	$(call pnr_run,trg_tile,flow/scripts/abstract.tcl,abstract_typ)
-$(BUILD)/trg_tile/trg_tile_slow.lib: PNR_ENV = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
-$(BUILD)/trg_tile/trg_tile.lef: PNR_ENV = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
-$(BUILD)/trg_tile/trg_tile_typ.lib: PNR_ENV = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typ
-$(BUILD)/trg_tile/trg_tile_fast.lib: PNR_ENV = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
+$(BUILD)/trg_tile/trg_tile_slow.lib: private PNR_ENV = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
+$(BUILD)/trg_tile/trg_tile.lef: private PNR_ENV = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
+$(BUILD)/trg_tile/trg_tile_typ.lib: private PNR_ENV = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typ
+$(BUILD)/trg_tile/trg_tile_fast.lib: private PNR_ENV = ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
 trg_tile-abstract: $(BUILD)/trg_tile/trg_tile.lef $(BUILD)/trg_tile/trg_tile_slow.lib \
   $(BUILD)/trg_tile/trg_tile_typ.lib $(BUILD)/trg_tile/trg_tile_fast.lib
 trg_tile-final: trg_tile-abstract trg_tile-scan-check
+inari_trg-final: inari_trg-scan-check
 
 # The top's views for chip integration, from the same script
 TOP_VIEWS := $(BUILD)/inari_trg/inari_trg.lef $(foreach c,slow typ fast,$(BUILD)/inari_trg/inari_trg_$(c).lib)
@@ -146,9 +147,9 @@ $(BUILD)/inari_trg/inari_trg_typ.lib: $(BUILD)/inari_trg/6_final.odb flow/script
 	$(call pnr_run,inari_trg,flow/scripts/abstract.tcl,abstract_typ)
 $(BUILD)/inari_trg/inari_trg_fast.lib: $(BUILD)/inari_trg/6_final.odb flow/scripts/abstract.tcl
 	$(call pnr_run,inari_trg,flow/scripts/abstract.tcl,abstract_fast)
-$(BUILD)/inari_trg/inari_trg_slow.lib $(BUILD)/inari_trg/inari_trg.lef: PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=slow
-$(BUILD)/inari_trg/inari_trg_typ.lib: PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=typ
-$(BUILD)/inari_trg/inari_trg_fast.lib: PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=fast
+$(BUILD)/inari_trg/inari_trg_slow.lib $(BUILD)/inari_trg/inari_trg.lef: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=slow
+$(BUILD)/inari_trg/inari_trg_typ.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=typ
+$(BUILD)/inari_trg/inari_trg_fast.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=fast
 inari_trg-abstract: $(TOP_VIEWS)
 
 # Trial counts of the tile, with SECTIONS overridden in these runs only
@@ -225,4 +226,41 @@ doc/img/%_routed.png: $(BUILD)/%/6_final.odb scripts/routed_image.tcl
 	convert $(BUILD)/$*/6_final.png -colors 32 PNG8:$@
 images: doc/img/trg_tile_routed.png doc/img/inari_trg_routed.png
 
-.PHONY: ci signoff flow-gate check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density
+# The scan checks on each routed level and on its bad copies, where they must fail
+test-scan-check: $(BUILD)/trg_tile/6_final.odb $(BUILD)/inari_trg/6_final.odb scripts/scan_check.tcl scripts/top_scan_check.tcl scripts/test_scan_check.tcl
+	PNR_TOOL=$(PNR_TOOL) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SCAN_TEST_BUILD=$(abspath $(BUILD))/scan_test bash tests/scan/bad_inputs.sh
+
+# Clock insertion and pin tables of each level for chip integration
+VIEWS_OUT ?= $(BUILD)/views
+define views_rules
+$(1)-views: $(1)-abstract $(BUILD)/$(1)/6_final.odb scripts/clock_insertion.tcl scripts/pin_table.py scripts/pin_table.tcl
+	mkdir -p $(VIEWS_OUT)/$(1)
+	CORNERS=slow OUT_DIR=$(VIEWS_OUT)/$(1) $$(call pnr_run,$(1),scripts/clock_insertion.tcl,clock_insertion.slow)
+	CORNERS=fast OUT_DIR=$(VIEWS_OUT)/$(1) $$(call pnr_run,$(1),scripts/clock_insertion.tcl,clock_insertion.fast)
+	CORNERS=slow VIEW_CHECK=1 OUT_DIR=$(VIEWS_OUT)/$(1) $$(call pnr_run,$(1),scripts/clock_insertion.tcl,clock_insertion.slow.view)
+	CORNERS=fast VIEW_CHECK=1 OUT_DIR=$(VIEWS_OUT)/$(1) $$(call pnr_run,$(1),scripts/clock_insertion.tcl,clock_insertion.fast.view)
+	LEVEL=$(1) OUT_DIR=$(VIEWS_OUT)/$(1) python3 scripts/pin_table.py
+	OUT_DIR=$(VIEWS_OUT)/$(1) $$(call pnr_run,$(1),scripts/pin_table.tcl,pin_table)
+	LEVEL=$(1) python3 scripts/pin_table.py --check $(VIEWS_OUT)/$(1)/$(1)_pins_applied.def
+endef
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+# At the top, also a flat session with the tiles' own netlists and parasitics
+inari_trg-views: inari_trg-views-flat
+inari_trg-views-flat: trg_tile-final inari_trg-final scripts/clock_insertion.tcl
+	mkdir -p $(VIEWS_OUT)/inari_trg
+	for corner in slow fast; do CORNERS=$$corner FLAT=1 OUT_DIR=$(VIEWS_OUT)/inari_trg $(call pnr_run,inari_trg,scripts/clock_insertion.tcl,clock_insertion.$$corner.flat); done
+
+# Hand-off views of both levels in build/handoff, with a manifest. The SDC of
+# each mode and the netlist with supply pins come from a router session each.
+HANDOFF := $(BUILD)/handoff
+handoff: trg_tile-final inari_trg-final trg_tile-abstract inari_trg-abstract
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/trg_tile $(HANDOFF)/inari_trg
+	MODE=func HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run,trg_tile,scripts/handoff.tcl,handoff_func)
+	MODE=shift HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run,trg_tile,scripts/handoff.tcl,handoff_shift)
+	MODE=func HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run,inari_trg,scripts/handoff.tcl,handoff_func)
+	MODE=shift HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run,inari_trg,scripts/handoff.tcl,handoff_shift)
+	LEVEL=trg_tile OUT_DIR=$(HANDOFF)/trg_tile python3 scripts/pin_table.py
+	LEVEL=inari_trg OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
+	BUILD=$(BUILD) bash scripts/handoff.sh
+
+.PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density

@@ -68,7 +68,9 @@ signoff)
     step xcheck_netlist bash tests/xcheck/run.sh netlist build/inari_trg/6_final.v build/trg_tile/6_final.v
     step scan_trg_tile bash tests/scan/run.sh trg_tile
     step scan_inari_trg bash tests/scan/run.sh inari_trg
+    step scan_bad_inputs make THREADS=4 test-scan-check
     step flat_timing bash scripts/flat_timing.sh final final
+    for level in trg_tile inari_trg; do step "views_$level" make THREADS=4 "$level-views"; done
     step netlist_latency bash scripts/netlist_latency.sh final
     step loop_report_bad_inputs make THREADS=4 test-loop-report
     step antenna_bad_input bash tests/antenna/run.sh

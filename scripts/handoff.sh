@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Hand-off folders of both levels, build/handoff/LEVEL, and their manifest.
+# The router sessions of scripts/handoff.tcl have written the SDCs and the
+# supply-pin netlists into the folders before this runs.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+out=$build/handoff
+commit=$(git rev-parse HEAD)
+if git diff --quiet HEAD -- . ':!build'; then state=clean; else state=modified; fi
+
+# View, source
+declare -A views=(
+  [trg_tile.gds]=trg_tile/6_final.gds
+  [trg_tile.lef]=trg_tile/trg_tile.lef
+  [trg_tile_slow.lib]=trg_tile/trg_tile_slow.lib
+  [trg_tile_typ.lib]=trg_tile/trg_tile_typ.lib
+  [trg_tile_fast.lib]=trg_tile/trg_tile_fast.lib
+  [trg_tile.v]=trg_tile/6_final.v
+  [trg_tile_slow.spef]=trg_tile/6_final.slow.spef
+  [trg_tile_fast.spef]=trg_tile/6_final.fast.spef
+  [inari_trg.gds]=inari_trg/6_final.gds
+  [inari_trg.lef]=inari_trg/inari_trg.lef
+  [inari_trg_slow.lib]=inari_trg/inari_trg_slow.lib
+  [inari_trg_typ.lib]=inari_trg/inari_trg_typ.lib
+  [inari_trg_fast.lib]=inari_trg/inari_trg_fast.lib
+  [inari_trg.v]=inari_trg/6_final.v
+  [inari_trg_slow.spef]=inari_trg/6_final.slow.spef
+  [inari_trg_fast.spef]=inari_trg/6_final.fast.spef
+)
+written=(func.sdc shift.sdc power.v pins.csv pins.rst pins.tcl)
+
+missing=0
+for level in trg_tile inari_trg; do
+  mkdir -p "$out/$level"
+  for view in "${!views[@]}"; do
+    [[ $view == ${level}[._]* ]] || continue
+    source=$build/${views[$view]}
+    if [ -s "$source" ]; then
+      cp "$source" "$out/$level/$view"
+    else
+      echo "handoff: missing $source"
+      missing=1
+    fi
+  done
+  for suffix in "${written[@]}"; do
+    [ -s "$out/$level/${level}_$suffix" ] || { echo "handoff: missing $out/$level/${level}_$suffix"; missing=1; }
+  done
+done
+[ $missing -eq 0 ] || { echo "handoff: FAIL"; exit 1; }
+
+# Manifest
+manifest=$out/MANIFEST.txt
+{
+  echo "# Inari-TRG hand-off views, written by scripts/handoff.sh"
+  echo "# commit $commit ($state working tree)"
+  echo "# sha256, bytes, file"
+  for level in trg_tile inari_trg; do
+    for file in $(ls "$out/$level" | sort); do
+      path=$out/$level/$file
+      printf '%s  %12d  %s\n' "$(sha256sum "$path" | cut -d' ' -f1)" "$(stat -c %s "$path")" "$level/$file"
+    done
+  done
+} > "$manifest"
+echo "handoff: $(grep -vc '^#' "$manifest") files in $out, commit ${commit:0:7} ($state)"
