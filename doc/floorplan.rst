@@ -193,8 +193,9 @@ The top's grid (``flow/inari_trg/pdn.tcl``) has three parts:
   Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and the TopMetal1 straps
   cross the stripes.
 
-Rails and straps stop at the keep-out, whose blockages pdngen respects; a
-TopMetal1 strap ends 0.9 um inside it, at its last via. The static drop may
+Rails and straps stop at the keep-out, whose blockages pdngen respects. The
+TopMetal1 strap that runs under the corner ends 1.6 um short of it, at its
+last via. The static drop may
 take 1.0% of the supply inside a tile and 1.5% in the top. At placement,
 with default activity, the straps fed along their length and no tile
 current (the abstract carries no power), the top drops 0.29% on VDD and
@@ -286,7 +287,9 @@ clocks come from one tester clock and these paths are timed in full.
 ``scan_out`` after stitching and fails the stage if a chain misses its tile
 chains, a top flop is on no chain or on two, a clock changes without a
 latch of the launching clock, a latch has RESET_B untied, or a chain ends
-on anything but a clk_core flop that may end it.
+on anything but a clk_core flop that may end it. It also requires every
+top flip-flop of any type on a chain, a reason for every other sequential
+cell, and every clock gate open with ``scan_en`` high.
 ``scripts/test_top_scan_check.tcl`` bypasses one latch and ends one chain on
 a synchronizer's first stage, and passes only if the check then fails.
 

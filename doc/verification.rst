@@ -72,10 +72,27 @@ makes ``scan_out`` known after exactly as many shifts as the chain has
 flip-flops. Second, a single 1 is shifted through. Both counts must agree.
 Then the pattern 0011 0101 followed by 248 random bits goes through all
 chains at once and must come out unchanged after the chain's length. The
-script compares the sum of the lengths with the number of scan flip-flops in
-the netlist (at the top, its own plus four times the tile's), so a flip-flop
-left off a chain or a chain that skips one is caught. Lockup latches add no
-shift.
+script counts the flip-flops of the netlist from the library's Liberty view,
+every cell with an ``ff`` group whatever its type (at the top, its own plus
+four times the tile's), and the sum of the chain lengths must equal it. So a
+flip-flop that was never swapped to a scan type is caught, as well as one
+left off a chain. Lockup latches and clock gates add no shift. The testbench
+also counts the rising edges of every clock gate's output through the flush,
+with ``scan_en`` and ``test_mode`` high, and each gate must pass every clock
+edge.
+
+The database check (``scripts/scan_check.tcl``, either level, run by
+``make LEVEL-scan-check``) lists every sequential cell by type and every one
+that is not a shift stage with its reason: lockup latches with the flops on
+either side, clock gates, SRAMs and tiles. It traces each clock gate's test
+enable through the cells' Liberty functions and the gate's state table, and
+fails unless the gate passes its clock with ``scan_en`` or ``test_mode``
+high. Every gate of both levels takes ``scan_en`` on its test enable, so in
+capture (``test_mode`` high, ``scan_en`` low) the gates follow their
+functional enables. ``make test-scan-check`` swaps one scan flop back to its
+plain twin and ties one gate's test enable low at each level, and passes
+only if the database check and the shift simulation fail on both. The
+figures are in ``runs/scan.rst``.
 
 ``run.sh`` takes ``6_final.v`` of the level, or else writes a netlist from its
 latest stitched layout stage (``5_3_eco`` back to ``4_1_stitch``). The kit's
@@ -205,6 +222,12 @@ Four-state start   synthesized top with ``RESET_B`` of       20,721 unknown valu
 Scan shift         tile netlist with one ``SCD`` left open   chain 2 never known, 0 of 256 bits
                                                              compared
 Scan shift         top netlist with one ``SCD`` left open    chain 5 never known
+Scan shift         tile or top netlist with one scan flop    chains hold 3,243 of 3,244 (top 15,700
+                   swapped to ``sg13g2_dfrbpq_1``            of 15,701)
+Scan shift         ``SCE`` of one clock gate tied low        the gate passed 0 of 7,999 edges
+Scan check         the same two databases, each level        "is a plain flop, never swapped to a
+                                                             scan type", "clock gate ... blocks its
+                                                             clock"
 Trigger latency    tile netlist with 14 flip-flops added     49 cycles, bench failure
                    behind ``trig_local``
 Trigger latency    no ``6_final.v``                          missing input
