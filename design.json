@@ -48,7 +48,8 @@
       "+test=handshake_resets",
       "+test=fill_rearm",
       "+test=pole_tone",
-      "+test=registers"
+      "+test=registers",
+      "+test=warmup"
     ]
   },
   "spec": "doc/spec.rst",

@@ -190,6 +190,11 @@ package inari_trg_bench_pkg;
     int remainder[MAX_SECTIONS + 1][2];
     bit recursive[MAX_SECTIONS + 1];
 
+    // Words numbered below this count as zero in the envelope. After a core
+    // reset that is every word before the first pair. A probe from rest
+    // counts them all, and the warm-up study counts the last few.
+    int zero_below = 0;
+
     // coincidence
     bit delayed[CHANNELS][64];
     bit vote_prev;
@@ -428,6 +433,8 @@ package inari_trg_bench_pkg;
           q += flip_delta;
         q = sat16(q);
         energy = (longint'(y_hist[c][n & 63]) * longint'(y_hist[c][n & 63]) + q * q) >>> 12;
+        if (n < zero_below)
+          energy = 0;
         old_index = int'(n & 15);
         box[c] = box[c] + energy - e_hist[c][old_index];
         e_hist[c][old_index] = int'(energy);
@@ -700,6 +707,7 @@ package inari_trg_bench_pkg;
       core = new("probe", sections);
       core.in_reset = 0;
       core.ring_start = 0;
+      core.zero_below = -16;
     endfunction
 
     function void set_coefficients(int c, int a1_values[MAX_SECTIONS], int a2_values[MAX_SECTIONS]);

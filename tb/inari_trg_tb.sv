@@ -1024,6 +1024,7 @@ module inari_trg_tb;
       "fill_rearm": run_fill_rearm();
       "pole_tone": run_pole_tone();
       "registers": run_registers();
+      "warmup": run_warmup();
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
         $finish;

@@ -1517,6 +1517,139 @@
     read_status();
   endtask
 
+  // Warm-up after a core reset
+
+  // Boxcar sums of pairs played from the first cycle after a core reset:
+  // three zero pairs from the feeder's reset, then the pins. Words numbered
+  // below zero_below count as zero, so 0 is the rule after a reset and -2
+  // counts the two words before the first pair.
+  function automatic void warmup_sums(input int c, input bit [23:0] pairs[$], input int zero_below,
+                                      output longint sums[$]);
+    trg_channel_probe probe;
+    int a1_values[MAX_SECTIONS];
+    int a2_values[MAX_SECTIONS];
+    longint sum_even;
+    longint sum_odd;
+    probe = new(sections);
+    for (int s = 0; s < MAX_SECTIONS; s++) begin
+      a1_values[s] = 0;
+      a2_values[s] = 0;
+    end
+    probe.set_coefficients(c, a1_values, a2_values);
+    probe.core.zero_below = zero_below;
+    sums = {};
+    for (int p = 0; p < pairs.size() + 48; p++) begin
+      probe.push(c, p >= 3 && p - 3 < pairs.size() ? pairs[p - 3] : 24'h0, sum_even, sum_odd);
+      sums.push_back(sum_even);
+      sums.push_back(sum_odd);
+    end
+  endfunction
+
+  // A commit written during a long core reset applies a few pairs after the
+  // core is out, while the Hilbert taps of the words before the first pair
+  // already reach the first pins. Each channel gets a burst from the first
+  // cycle out of reset and a threshold equal to the larger sum of the tagged
+  // pair, which those words would push over it if they were counted.
+  task automatic run_warmup();
+    image_t img;
+    bit [23:0] pairs[$];
+    longint sums[$];
+    longint leak[$];
+    longint thr;
+    longint apply;
+    longint late_offset;
+    longint start;
+    longint t_trig;
+    int tag_pair;
+    bit found;
+
+    start_run();
+    set_sources(SRC_ZERO);
+    ready_mode = READY_HIGH;
+
+    // apply edge of a commit written in a core reset, from a marker
+    set_source(3, SRC_DC, MARKER_LEVEL);
+    img = shadow;
+    for (int c = 0; c < CHANNELS; c++) begin
+      img[ADDR_THR + c] = THR_OFF;
+      img[ADDR_DELAY + c] = 0;
+      img[ADDR_ALIGN + c] = 0;
+    end
+    for (int k = 0; k < 16; k++)
+      img[ADDR_COEF + k] = 0;
+    img[ADDR_THR + 3] = 0;
+    img[ADDR_CONTROL] = control_word(1, 4'b1000, 1, 1);
+    img[ADDR_POSTTRIG] = 1023;
+    write_image(img);
+    wait_core(40);
+    fork
+      core_reset(120);
+      begin
+        wait (rst_core_n === 1'b0);
+        commit(COMMIT_MARKER_LATE, apply, -1, 1);
+      end
+    join
+    commit_settle();
+    wait_marker();
+    late_offset = marker.apply_edge - core_ring_start;
+    note($sformatf("a commit written in a core reset applies %0d cycles after the core is out", late_offset));
+    set_source(3, SRC_ZERO);
+    wait_core(20);
+    core_reset(4);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      tag_pair = int'(late_offset);
+      found = 0;
+      for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+        pairs = {};
+        for (int i = urange(2, 6); i > 0; i--)
+          pairs.push_back({12'(urange(-2048, 2047)), 12'(urange(-2048, 2047))});
+        warmup_sums(c, pairs, 0, sums);
+        warmup_sums(c, pairs, -2, leak);
+        thr = sums[2 * tag_pair + 16];
+        if (sums[2 * tag_pair + 17] > thr)
+          thr = sums[2 * tag_pair + 17];
+        found = leak[2 * tag_pair + 16] > thr || leak[2 * tag_pair + 17] > thr;
+      end
+      if (!found) begin
+        bench_error($sformatf("testbench: no warm-up burst found for channel %0d", c));
+        continue;
+      end
+
+      img = shadow;
+      for (int k = 0; k < CHANNELS; k++)
+        img[ADDR_THR + k] = THR_OFF;
+      img[ADDR_THR + c] = thr;
+      img[ADDR_CONTROL] = control_word(1, 1 << c, 1, 1);
+      write_image(img);
+      wait_core(20);
+      start = -1;
+      fork
+        core_reset(120);
+        begin
+          wait (rst_core_n === 1'b0);
+          commit(COMMIT_MARKER_LATE, apply, -1, 1);
+          wait (rst_core_n === 1'b1);
+          start = cyc + 3;
+          foreach (pairs[i])
+            schedule_impulse(start + i, c, int'($signed(pairs[i][11:0])), int'($signed(pairs[i][23:12])));
+        end
+      join
+      if (core_ring_start != start)
+        bench_error($sformatf("testbench: core out of reset at cycle %0d, burst timed for %0d", core_ring_start,
+                              start));
+      marker.apply_edge = core_ring_start + late_offset;
+      commit_settle();
+      if (trace)
+        $display("trace warm-up on channel %0d: %0d pairs, threshold %0d, tagged pair %0d", c, pairs.size(), thr,
+                 tag_pair);
+      wait_trig(core_ring_start, 120, t_trig);
+      wait_core(20);
+      core_reset(4);
+    end
+    read_status();
+  endtask
+
   // Register map
 
   task automatic run_registers();
