@@ -28,6 +28,7 @@ MUTANT_TOP_tile5     := trg_tile_reset_env
 MUTANT_MODE_tile5    := reset
 MUTANT_CLOCKS_tile5  := clk_core
 MUTANT_RESETS_tile5  := rst_core_n
+MUTANT_BOXES_tile5   := trg_section trg_tile_hilbert_phase trg_tile_square_rows
 
 MUTANT_FILES_tile19  := $(TILE_FILES)
 MUTANT_TOP_tile19    := trg_tile
@@ -48,13 +49,14 @@ MUTANT_MODE_tile10   := reset
 MUTANT_CLOCKS_tile10 := clk_core clk_cfg
 MUTANT_RESETS_tile10 := rst_core_n rst_cfg_n
 MUTANT_LIBS_tile10   := $(SRAM_LIB)
+MUTANT_BOXES_tile10  := trg_tile_hilbert_phase trg_tile_square_rows trg_coincidence trg_ring trg_readout
 
 MUTANT_FILES_top26   := $(TOP_FILES)
 MUTANT_TOP_top26     := inari_trg_reset_env
 MUTANT_MODE_top26    := reset
 MUTANT_CLOCKS_top26  := clk_core clk_cfg
 MUTANT_RESETS_top26  := rst_core_n rst_cfg_n
-MUTANT_BOXES_top26   := trg_tile
+MUTANT_BOXES_top26   := trg_tile trg_coincidence trg_ring trg_readout
 MUTANT_LIBS_top26    := $(SRAM_LIB)
 MUTANT_VIEWS_top26   := $(realpath $(ROOT)/build)/trg_tile/trg_tile_slow.lib
 
@@ -77,7 +79,7 @@ mutant-equiv-$(1):
 	  SYNTH_RESETS="$(MUTANT_RESETS_$(1))" SYNTH_KEEP_MODULES="$(if $(MUTANT_BOXES_$(1)),,trg_section trg_section_loop)" \
 	  SYNTH_BLACKBOXES="$(MUTANT_BOXES_$(1))" SYNTH_LIBS="$(MUTANT_VIEWS_$(1))" \
 	  EQUIV_HINTS=$(MUTANT_BUILD)/$(1)/in/hints \
-	  gatesyn tools/eqcheck/synth_hints.tcl > $(MUTANT_BUILD)/$(1)/synth/1_synth.log 2>&1 \
+	  gatesyn tools/mutant_equiv.tcl > $(MUTANT_BUILD)/$(1)/synth/1_synth.log 2>&1 \
 	  || { tail -n 30 $(MUTANT_BUILD)/$(1)/synth/1_synth.log; exit 1; }
 	cp $(MUTANT_BUILD)/$(1)/synth/1_synth.v $(MUTANT_BUILD)/$(1)/in/net.v
 
