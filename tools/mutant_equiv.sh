@@ -40,8 +40,12 @@ job() {
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: $(quoted $CLOCKS)"
+  # With two clocks the reset counts no tick unless each clock gets its rounds
   if [ "$(echo $CLOCKS | wc -w)" -gt 1 ]; then
     echo "control_rule: off"
+    if [ "$MODE" = reset ]; then
+      echo "settle_on: each_clock"
+    fi
   fi
   echo "constants: {test_mode: 0}"
   echo "hints: ['in/hints']"
