@@ -2,7 +2,7 @@
 
 ROOT         ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BENCH_POPPY  ?= $(ROOT)/build/bench/poppy
-BENCH_RUNS   ?= workload latency readout backpressure commit_sweep resets handshake_resets fill_rearm pole_tone registers
+BENCH_RUNS   ?= workload latency readout backpressure commit_sweep resets handshake_resets fill_rearm pole_tone registers warmup
 BENCH_PERIOD ?= 6.667
 KIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
