@@ -226,6 +226,12 @@ doc/img/%_routed.png: $(BUILD)/%/6_final.odb scripts/routed_image.tcl
 	convert $(BUILD)/$*/6_final.png -colors 32 PNG8:$@
 images: doc/img/trg_tile_routed.png doc/img/inari_trg_routed.png
 
+# Proofs and simulator runs of the mutants that the sign-off draw leaves alive
+mutant-equiv:
+	$(MAKE) -f tools/mutant_equiv.mk $@ THREADS=$(THREADS)
+mutant-equiv-% mutant-bench-%:
+	$(MAKE) -f tools/mutant_equiv.mk $@ THREADS=$(THREADS)
+
 # The scan checks on each routed level and on its bad copies, where they must fail
 test-scan-check: $(BUILD)/trg_tile/6_final.odb $(BUILD)/inari_trg/6_final.odb scripts/scan_check.tcl scripts/top_scan_check.tcl scripts/test_scan_check.tcl
 	PNR_TOOL=$(PNR_TOOL) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SCAN_TEST_BUILD=$(abspath $(BUILD))/scan_test bash tests/scan/bad_inputs.sh
@@ -263,4 +269,4 @@ handoff: trg_tile-final inari_trg-final trg_tile-abstract inari_trg-abstract
 	LEVEL=inari_trg OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
 	BUILD=$(BUILD) bash scripts/handoff.sh
 
-.PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density
+.PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check mutant-equiv check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density

@@ -622,6 +622,10 @@ Bench run               Covers
 ``registers``           Reset values, every field, unmapped addresses,
                         writes to read-only registers and ``COMMIT`` without
                         bit 0, and the safe values after a ``clk_cfg`` reset
+``warmup``              A commit written during a long core reset, and per
+                        channel a burst from the first cycle after it, with
+                        the threshold at the tagged pair's boxcar sum. Words
+                        before the first pair after reset must count as zero
 ======================  =====================================================
 
 The project's own scripts cover what the bench does not: a shift simulation

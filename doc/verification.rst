@@ -238,6 +238,27 @@ Section loops      4 ns clock                                stops, -2.495 and -
 Strict antennas    one gate on 2 mm of Metal1, no diode      7 markers (Ant.b, Metal1 to TopMetal2)
 =================  ========================================  ==========================================
 
+Mutant survivors
+================
+
+The sign-off's mutant draw left seven survivors at sign-off 3, recorded in
+``runs/mutants.rst``. The ``warmup`` run kills one (the top's 16). Four are
+proved equal to the RTL by ``make mutant-equiv-NAME``, which synthesizes a
+patched copy of the RTL (``tests/mutants/apply_mutant.tcl``) and proves its
+netlist against both the mutated and the unmutated RTL with the equivalence
+checker: the tile's 19 and 21 with the registers paired, the tile's 5 and
+the top's 26, registers that are never reset, inside
+``tests/mutants/reset_env.sv``, which holds every reset for its minimum
+length. The sign-off list runs these four proofs. Two stay listed as
+weaknesses. The tile's input register ``sample`` (10) does differ at the
+tile's own pins during reset, but at the top the feeder's output is cleared
+by the same reset, and its proof was left undecided after 1,119 s. The top's
+``!dropped`` stuck at 1 (32) only shows when the commit request falls and
+rises again within three core cycles, which no input within the
+specification does, and the checker, which takes the two clocks as
+independent, cannot prove that. The sign-off's own figure counts neither
+proofs nor reasons: tile 26 of 30 (86.7%), top 28 of 30 (93.3%).
+
 Layer density
 =============
 

@@ -73,6 +73,7 @@ signoff)
     for level in trg_tile inari_trg; do step "views_$level" make THREADS=4 "$level-views"; done
     step netlist_latency bash scripts/netlist_latency.sh final
     step loop_report_bad_inputs make THREADS=4 test-loop-report
+    step mutant_equiv make THREADS=4 mutant-equiv-tile5 mutant-equiv-tile19 mutant-equiv-tile21 mutant-equiv-top26
     step antenna_bad_input bash tests/antenna/run.sh
     for level in trg_tile inari_trg; do
         step "strict_antenna_$level" bash scripts/strict_antenna.sh "$level"

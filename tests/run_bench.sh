@@ -11,7 +11,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload latency readout backpressure commit_sweep resets handshake_resets fill_rearm pole_tone registers)
+  runs=(workload latency readout backpressure commit_sweep resets handshake_resets fill_rearm pole_tone registers warmup)
 fi
 
 mkdir -p "$build"
