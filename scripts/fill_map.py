@@ -95,12 +95,12 @@ for name in LAYERS:
         if window.empty() or window.area() <= 0:
             continue
         window_areas[(name, ix, iy)] = (window.area(), area * dbu * dbu)
-        window_rows.append([name, ix, iy, f"{x0:.2f}", f"{y0:.2f}",
+        window_rows.append([name, ix, iy, f"{x0:.2f}", f"{y0:.2f}", f"{window.area():.1f}",
                             f"{100.0 * area * dbu * dbu / window.area():.2f}"])
 
 with open(out + ".windows.csv", "w", newline="") as stream:
     writer = csv.writer(stream)
-    writer.writerow(["layer", "ix", "iy", "x_um", "y_um", "density_pct"])
+    writer.writerow(["layer", "ix", "iy", "x_um", "y_um", "window_um2", "density_pct"])
     writer.writerows(window_rows)
 
 # Windows of the kit's local rules (800 um, stepped by 400 um), summed from
@@ -183,26 +183,31 @@ with open(out + ".regions.csv", "w", newline="") as stream:
     writer.writerows(region_rows)
 
 # Room left for metal fill: area at the fill clearance from drawn metal, and
-# the part of it wide enough for one fill square
+# the parts of it where a square of 1 um (the smallest fill), 2 um and 3.5 um
+# fits, which tells how wide the gaps are
 clearance = int(round(FILL_CLEARANCE_UM / dbu))
-half_square = int(round(FILL_SQUARE_UM / 2 / dbu))
+squares = [FILL_SQUARE_UM, 2.0, 3.5]
 border = int(round(5.0 / dbu))
+openings = "".join(
+    f"var fits{index} = free.sized(-{int(round(size / 2 / dbu))}).sized({int(round(size / 2 / dbu))}); "
+    for index, size in enumerate(squares))
 expression = (
     f"var free = (_tile.sized({border}) & b) - d.sized({clearance}) - f.sized({clearance}); "
-    f"var wide = free.sized(-{half_square}).sized({half_square}); "
-    "_output(o, [free.area(_tile.bbox), wide.area(_tile.bbox)])"
+    + openings
+    + "_output(o, [free.area(_tile.bbox), "
+    + ", ".join(f"fits{index}.area(_tile.bbox)" for index in range(len(squares)))
+    + "])"
 )
 free_rows = []
 for name in METALS:
     values = tiled(name, expression, 200.0, border_um=5.0)
-    free = sum(value[0] for value in values.values()) * dbu * dbu
-    wide = sum(value[1] for value in values.values()) * dbu * dbu
-    free_rows.append([name, f"{die.area():.1f}", f"{100.0 * free / die.area():.2f}",
-                      f"{100.0 * wide / die.area():.2f}"])
+    totals = [sum(value[column] for value in values.values()) * dbu * dbu
+              for column in range(len(squares) + 1)]
+    free_rows.append([name, f"{die.area():.1f}"] + [f"{100.0 * total / die.area():.2f}" for total in totals])
 
 with open(out + ".room.csv", "w", newline="") as stream:
     writer = csv.writer(stream)
-    writer.writerow(["layer", "area_um2", "clear_pct", "fits_square_pct"])
+    writer.writerow(["layer", "area_um2", "clear_pct", "fits_square_pct", "fits_2um_pct", "fits_3p5um_pct"])
     writer.writerows(free_rows)
 
 print(f"map: {len(window_rows)} windows of {WINDOW_UM} um, {len(region_rows)} region rows, {out}.*.csv")

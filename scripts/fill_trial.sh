@@ -141,10 +141,11 @@ for layer, (value, limits) in before.items():
     print(f"{layer:10s} {value:7.2f} {after[layer][0]:7.2f}  {limits}{result}")
 
 room = {row["layer"]: row for row in csv.DictReader(open(f"{out}/map_before.room.csv"))}
-print("\nRoom for metal fill before the fill (% of the level's area)")
-print(f"{'layer':10s} {'clear':>7s} {'wide':>7s}")
+print("\nRoom for metal fill before the fill, and the parts of it that fit a square of 1, 2 and 3.5 um (% of the level's area)")
+print(f"{'layer':10s} {'clear':>7s} {'1 um':>7s} {'2 um':>7s} {'3.5 um':>7s}")
 for layer, row in room.items():
-    print(f"{layer:10s} {float(row['clear_pct']):7.2f} {float(row['fits_square_pct']):7.2f}")
+    print(f"{layer:10s} {float(row['clear_pct']):7.2f} {float(row['fits_square_pct']):7.2f}"
+          f" {float(row.get('fits_2um_pct', 'nan')):7.2f} {float(row.get('fits_3p5um_pct', 'nan')):7.2f}")
 
 print("\nDensity by region after the fill (%)")
 rows = list(csv.DictReader(open(f"{out}/map_after.regions.csv")))
@@ -176,12 +177,17 @@ for row in windows:
     if row["layer"] != worst:
         continue
     key = (int(row["ix"]) // 4, int(row["iy"]) // 4)
-    cells.setdefault(key, []).append(float(row["density_pct"]))
-columns = max(key[0] for key in cells) + 1
-rows = max(key[1] for key in cells) + 1
-print(f"\n{worst} after the fill by 200 um cells (%), north up")
+    area = float(row["window_um2"])
+    entry = cells.setdefault(key, [0.0, 0.0])
+    entry[0] += area
+    entry[1] += area * float(row["density_pct"])
+# Cells cut to under a quarter by the level's edge are left out
+full = [key for key, (area, _) in cells.items() if area >= 0.25 * 200.0 * 200.0]
+columns = max(key[0] for key in full) + 1
+rows = max(key[1] for key in full) + 1
+print(f"\n{worst} after the fill by 200 um cells (%), north up, edge cells under a quarter left out")
 for y in reversed(range(rows)):
-    print(" ".join(f"{sum(cells[(x, y)]) / len(cells[(x, y)]):4.0f}" for x in range(columns)))
+    print(" ".join(f"{cells[(x, y)][1] / cells[(x, y)][0]:4.0f}" for x in range(columns)))
 print("\nTiming without and with the fill as ground (ns)")
 nofill = dict(line.split() for line in open(f"{out}/nofill.timing.txt"))
 fill = dict(line.split() for line in open(f"{out}/fill.timing.txt"))
