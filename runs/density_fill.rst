@@ -199,9 +199,9 @@ At the top the worst slack rises by 0.009 ns. The readout queue paths that
 set it gain on their clocks about as much as on their data (launch latency
 2.476 to 2.542 ns, capture 2.192 to 2.273 ns). The largest loss at the top
 is on the readout skid register (``u_readout.skid_data[30]``, 1.099 to
-0.875 ns), far from the margin. The gap-following fill costs the tile 0.156 ns of worst slack and
-up to 0.27 ns on single loop endpoints, which would leave about +0.07 ns
-of sign-off's +0.223 ns. At the top it costs 0.061 ns of +0.206 ns. Hold
+0.875 ns), far from the margin. The gap-following fill costs the tile
+0.156 ns of worst slack and up to 0.27 ns on single loop endpoints, which
+would leave about +0.07 ns of sign-off's +0.223 ns. At the top it costs 0.061 ns of +0.206 ns. Hold
 moves by 0.009 ns at most, against +0.08 ns. For comparison, the 11.7%
 that the dense fill adds to the tile's net capacitance is about the slow
 corner's 12% allowance, added on top of it.
