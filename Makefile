@@ -216,6 +216,12 @@ test-loop-report: $(BUILD)/trg_tile/6_final.odb scripts/loop_report.tcl scripts/
 density:
 	@status=0; for level in trg_tile inari_trg; do bash scripts/density.sh $$level || status=1; done; exit $$status
 
+# The kit's filler and a gap-following fill on scratch copies of each level's
+# GDS, with the kit's density deck before and after (runs/density_fill.rst)
+fill-trial:
+	@status=0; for level in trg_tile inari_trg; do \
+	  { bash scripts/fill_trial.sh $$level && bash scripts/fill_trial.sh $$level dense; } || status=1; done; exit $$status
+
 # Pictures of the routed levels, cut to 32 colours to keep them small
 IMAGE_WIDTH_trg_tile  := 400
 IMAGE_WIDTH_inari_trg := 1000
@@ -269,4 +275,4 @@ handoff: trg_tile-final inari_trg-final trg_tile-abstract inari_trg-abstract
 	LEVEL=inari_trg OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
 	BUILD=$(BUILD) bash scripts/handoff.sh
 
-.PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check mutant-equiv check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density
+.PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check mutant-equiv check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density fill-trial

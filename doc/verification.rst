@@ -295,6 +295,14 @@ size passes Metal5 only, so a fill stage would need smaller shapes, down to
 the kit's 1 um filler width, and the DEF's fill cell would have to be
 streamed with the rest.
 
+The kit's own filler and a gap-following fill were then tried on scratch
+copies of both levels (``make fill-trial``, ``scripts/fill_trial.sh``,
+``runs/density_fill.rst``). The kit's filler leaves every metal from Metal1
+to Metal5 under 35% at both levels. The gap-following fill reaches them at
+the top except Metal2 (34.96%), at a cost of at most 0.156 ns of setup slack
+with the fill counted as ground. The trial is not part of ``make signoff``,
+since the top takes about 30 minutes.
+
 Not yet run
 ===========
 
