@@ -3,62 +3,213 @@ Inari-TRG chip integration
 ===========================
 
 The top level ``inari_trg`` is handed to the chip as one hardened block of
-2,566 x 1,603.75 um on IHP SG13G2. It routes on Metal1 to TopMetal1 and
-leaves TopMetal2 to the chip. Its supplies ``VDD`` and ``VSS`` are the
-TopMetal1 straps (5 um wide at a 75.6 um pitch) over the whole outline, which
-the chip's grid joins from TopMetal2. The pins are in the interface
-description (Top-level ports), with their edges and budgets.
+2,566 x 1,603.75 um on IHP SG13G2, with a 200 x 200 um keep-out at its
+northeast corner for the chip's process and temperature monitor. It routes on
+Metal1 to TopMetal1 and leaves TopMetal2 to the chip. Inside it, the channel
+tile ``trg_tile`` is hardened once and placed four times. This note gives
+what the chip team needs to place, power, clock, time and test the block.
+Figures name the run that made them. Unless said otherwise that is
+sign-off 3 of ``f8e9b54`` (``runs/signoff_release.rst``) or the records in
+``runs/`` named beside them.
 
 Views
 =====
 
-Every view is built by ``make`` from the committed sources. The timing views
-are written one corner per session, because with several corners loaded the
-fast view would take the slow corner's clock-to-output and hide hold misses
-at the chip level.
+``make handoff`` builds every view of both levels from the committed
+sources into ``build/handoff/LEVEL/`` and writes ``build/handoff/MANIFEST.txt``
+with each file's SHA-256, size and the commit it was built from. Nothing of
+it is committed. The timing views are written one corner per session,
+because with several corners loaded the fast view would take the slow
+corner's clock-to-output and hide hold misses at the chip level.
 
-=============================================  =====================================  ================================
-File (under ``build/inari_trg/``)              Contents                               Target
-=============================================  =====================================  ================================
-``6_final.gds``                                layout, with the tiles' and SRAMs'     ``make inari_trg-final``
-                                               GDS merged in
-``inari_trg.lef``                              abstract: outline, pins, obstructions  ``make inari_trg-abstract``
-``inari_trg_slow.lib``, ``_typ.lib``,          timing models at 1.08 V 125 C,         ``make inari_trg-abstract``
-``_fast.lib``                                  1.20 V 25 C and 1.32 V -40 C
-``6_final.v``                                  routed netlist, tiles as instances     ``make inari_trg-final``
-                                               of ``trg_tile``
-``6_final.slow.spef``, ``6_final.fast.spef``   extracted parasitics of the top        ``make inari_trg-final``
-``build/trg_tile/6_final.v`` and its            the tile's netlist and parasitics,     ``make trg_tile-final``
-``.slow.spef`` and ``.fast.spef``              for flat timing
-=============================================  =====================================  ================================
+==========================================  ===============================================
+File (``LEVEL`` is ``inari_trg`` or         Contents
+``trg_tile``)
+==========================================  ===============================================
+``LEVEL.gds``                               routed layout; the top's has the tiles' and
+                                            SRAMs' GDS merged in
+``LEVEL.lef``                               abstract: outline, pins, obstructions; the
+                                            top's with the L-shaped footprint (Keep-out)
+``LEVEL_slow.lib``, ``_typ.lib``,           timing models at 1.08 V 125 C, 1.20 V 25 C
+``_fast.lib``                               and 1.32 V -40 C
+``LEVEL.v``, ``LEVEL_power.v``              routed netlist, without and with supply pins
+``LEVEL_slow.spef``, ``LEVEL_fast.spef``    extracted parasitics at the slow and fast
+                                            corners (1.12 and 0.88 times the kit's
+                                            nominal capacitance)
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     constraints of each mode as written out by
+                                            the router, port budgets with their
+                                            reference pins, without port drivers
+``LEVEL_pins.csv``, ``.rst``, ``.tcl``      pin table and one ``place_pin`` command per
+                                            signal pin (Pins)
+==========================================  ===============================================
 
-The constraints are ``constraints/inari_trg/func.sdc`` (normal operation)
-and ``shift.sdc`` (scan shift), which both read ``top.sdc``. Port budgets
-count from a register clock pin near the mean clock arrival of the top's own
-registers, about 2.46 ns after ``clk_core`` at its pin at the slow corner
-(1.13 ns for ``clk_cfg``).
+The source constraints are ``constraints/LEVEL/func.sdc`` (normal operation)
+and ``shift.sdc`` (scan shift). The timing models leave out the block's path
+exceptions that have a ``-through`` or ``-to`` list, which makes them tighter
+than the block, never looser. The reset ports ``rst_core_n`` and
+``rst_cfg_n`` are timed by ``set_max_delay`` alone and have no port budget.
 
-The timing models leave out the block's path exceptions that have a
-``-through`` or ``-to`` list. That makes them tighter than the block, never
-looser. The reset ports ``rst_core_n`` and ``rst_cfg_n`` are timed by
-``set_max_delay`` alone and have no port budget.
-
-Test
-====
-
-Scan has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, each of
-two tile chains and a segment of top flip-flops, 1,961 to 1,963 flops long,
-with lockup latches where a chain changes clock. ``scan_en`` and
-``test_mode`` are held high while the chains shift. In ``test_mode`` the
-reset synchronizers are bypassed. Both clocks then run from the tester clock.
-
-Sign-off
+Supplies
 ========
 
-Both levels pass the sign-off command (``runs/signoff_release.rst``).
-Sign-off's DRC leaves the density rules out, and the block carries no fill.
-The kit's density deck finds every metal of the top under its global
-minimum (Metal1 30.6%, Metal2 to Metal5 12.7 to 19.6%, TopMetal1 16.9%,
-TopMetal2 0%, against 35% and 25%), while Activ and GatPoly pass. The chip's
-fill step must fill the block's area on Metal1 to TopMetal2
-(``doc/verification.rst``, Layer density).
+``VDD`` and ``VSS`` are the top's TopMetal1 straps, 5 um wide at a 75.6 um
+pitch over the whole outline, which the chip's grid joins from TopMetal2.
+The straps stop short of the keep-out. The tiles are fed only through these
+straps, which land on the tiles' Metal5 straps every 37.8 um. The static drop
+budget of 2.5% per rail is shared between the levels:
+
+==========  ==========  =============  ==================
+Level       Budget      Drop           Run
+==========  ==========  =============  ==================
+trg_tile    1.0%        0.11%          sign-off 3 (ir)
+inari_trg   1.5%        0.11%          sign-off 3 (ir)
+==========  ==========  =============  ==================
+
+Sign-off feeds the top's grid along its TopMetal1 straps. The chip's own
+drop from its bumps to these straps comes on top and must stay within what
+the bond wires leave.
+
+Pins
+====
+
+Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. The
+commands in ``inari_trg_pins.tcl`` place them for the chip floorplan, in the
+block's own coordinates and orientation R0. Applied to a floorplan without
+pins, they reproduce every pin of the routed top (``runs/pins.rst``).
+
+=========================================  =====  ======  ====  ==================  ======  ==============================
+Interface                                  Edge   Layer   Pins  Stretch (um)        Pitch   Budget at the block (slow)
+=========================================  =====  ======  ====  ==================  ======  ==============================
+Samples (``smp_data``)                     west   Metal3  96    y 13.44 to 372.54   3.78    input delay 2.7 ns
+Readout (``rd_data``, ``rd_valid``,        east   Metal3  34    y 355.32 to 583.80  6.72    output delay 3.3 ns
+``rd_first``)
+Readout (``rd_ready``)                     east   Metal3  1                                 input delay 3.0 ns
+Trigger (``trig_out``)                     east   Metal3  1     y 590.52                    output delay 3.3 ns
+Register port (``cfg_*``)                  south  Metal2  83    x 2476.32 to        0.96    16 ns each way (40% of 40 ns)
+                                                                2555.04
+Clocks and resets                          south  Metal2  4     x 2472.48 to        0.96    resets: max delay 6.667 ns
+                                                                2475.36                     (core), 20 ns (cfg)
+Test and scan                              south  Metal2  18    x 2455.20 to        0.96    2.667 ns (40% of 6.667 ns);
+                                                                2471.52                     16 ns in shift
+=========================================  =====  ======  ====  ==================  ======  ==============================
+
+An input delay is the time after the reference clock edge at which the chip
+delivers the signal at the pin, and an output delay the time before the next
+edge at which the chip needs it. Both count from the mean clock arrival at
+the top's own registers (Clocks). The tile's 94 pins lie on its south edge on
+Metal4 at a 4.80 um pitch (``trg_tile_pins.tcl``).
+
+Clocks
+======
+
+``clk_core`` (150 MHz) and ``clk_cfg`` (25 MHz) are asynchronous in normal
+operation and enter on the south edge. The chip's tree must balance to the
+insertion below, measured from each clock pin on the routed top in the
+functional constraints, one corner per session (``runs/clock_latency.rst``,
+on the layouts of sign-off 3). Figures are late arrivals in ns.
+
+=========  ===============================  ==========================  ==========================
+Clock      Clock pins                       Slow, mean (min to max)     Fast, mean (min to max)
+=========  ===============================  ==========================  ==========================
+clk_core   top registers (2,366)            2.457 (2.337 to 2.592)      0.963 (0.924 to 1.002)
+clk_core   SRAM ``A_CLK`` (8)               1.188 (1.021 to 1.348)      0.461 (0.401 to 0.515)
+clk_core   tile ``clk_core`` pins (4)       0.815 (0.789 to 0.841)      0.320 (0.301 to 0.333)
+clk_core   tile registers (12,976)          1.940 (1.791 to 2.339)      0.775 (0.708 to 0.928)
+clk_cfg    registers (359)                  1.133 (0.924 to 1.355)      0.422 (0.350 to 0.492)
+=========  ===============================  ==========================  ==========================
+
+The SRAMs are clocked about 1 ns ahead of the registers on purpose, since
+their read path binds. Most of the 2.46 ns of ``clk_core`` is the tiles'
+own tree: the top's trunk reaches the tile pins after 0.82 ns, and the
+tile's tree adds 1.13 ns to its mean register and 0.40 ns more to its latest
+one, which the top's registers are balanced to. Balancing to the tile's mean
+register instead would save about 0.4 ns of insertion and cost as much of
+the boundary margins, so the tree is left as it is.
+
+The timing views carry the insertion. They give no latency attribute. Their
+clock-to-output, setup and hold arcs count from the clock pin and include
+the tree, and each clock pin has ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs (``clk_core`` 0.85 and 2.35 ns at the slow
+corner at zero slew). The views' clock-to-output is up to 0.06 ns earlier
+than the routed block's. With ideal clocks, a timer puts the block's clock
+pin at minus the tree path.
+
+Keep-out
+========
+
+The corner x 2,366 to 2,566 um, y 1,403.75 to 1,603.75 um is the chip's.
+The block has no cell, no shape on Metal1 to Metal5 or TopMetal1 and no via
+there, and no pin on its edges. The top's LEF obstructs every layer it uses
+over the outline less the corner and describes the L-shaped footprint as an
+``OVERLAP`` polygon, so the chip may place the monitor in the corner and
+route to it on any layer, TopMetal2 included. The floorplan check
+(``make check-floorplan``) reads the top's placed database, its LEF and its
+merged GDS and fails on any cell or shape in the corner. It was seen to fail
+on a bloated LEF, on a GDS with one Metal3 wire and on one with a cell there
+(``tests/cases/floorplan_bad_*``). The row-end filler cells beside the
+corner are left out, since the kit's cells draw their NWell 0.24 um past
+their outline. The monitor must keep the kit's well and metal spacing to the
+block's shapes along the corner's edges.
+
+Test and scan
+=============
+
+The top has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, each
+through two tile chains and a segment of top flops, 1,961 to 1,963 flops
+long, with lockup latches where a chain changes clock. Every flip-flop of
+both levels is a scan flop, and every clock gate passes the clock while
+``scan_en`` is high (``runs/scan.rst``). ``scan_en`` and ``test_mode`` are
+held high while the chains shift, at 25 MHz on both clocks from the tester
+clock. In ``test_mode`` the reset synchronizers are bypassed, so the reset
+pins clear the flops directly.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
+through two-flop synchronizers in their own domains (and in each tile for
+``rst_core_n``). Each must be held low for at least four cycles of its own
+clock: 26.7 ns for ``rst_core_n`` and 160 ns for ``rst_cfg_n``. A reset of
+one domain alone is allowed. The specification (Resets) derives the lengths,
+and the interface description (Resets at the ports) gives what each reset
+does to the other side. SRAM contents are not reset.
+
+Fill
+====
+
+The block is delivered without metal fill, and the chip's fill step fills
+its area. Sign-off's DRC leaves the density rules out, and extraction and
+sign-off timing were done without fill.
+
+The kit's filler, run on a copy of the top's GDS, brings TopMetal1 to 35.9%
+and TopMetal2 to 47.1%, but Metal1 to Metal5 only to 17.7 to 32.3% against
+the kit's 35%, and every 800 x 800 um window over the block stays under the
+kit's local 25% on Metal2 (``runs/density_fill.rst``). The room is there. A
+fill that gives each gap between routed tracks its own origin, within the
+kit's fill rules (1 to 5 um wide, 0.42 um to metal and to other fill),
+reaches 44.5, 35.0, 38.6, 48.5 and 58.9% on Metal1 to Metal5 and passes
+every window. So the chip's fill should follow the gaps rather than the
+kit's fixed grid. Metal2 stays the short layer (29.5% over the tiles'
+sections, where it carries the cells' pin access), and the chip must take
+about one point of global Metal2 from the area around the block. The fill
+must stay out of the SRAMs, which are dense on their own, and out of the
+monitor's keep-out, and Metal5 fill over the tiles should be thinned, since
+the denser fill takes it to about 61% there.
+
+With the fill counted as ground, which bounds its coupling from above, the
+kit's fill takes at most 0.100 ns of the tile's setup slack and the denser
+fill 0.156 ns at the tile and 0.061 ns at the top. Sign-off's setup slack
+without fill is +0.223 ns (tile) and +0.206 ns (top), so the slack covers
+the fill. The slow corner's 1.12 times nominal capacitance is the kit's
+corner and is not counted toward fill. Hold moves by less than 0.01 ns.
+
+What is not checked
+===================
+
+* The filled copies of the trial did not go through the kit's DRC, and the
+  fill's effect was timed with the router's extraction, not sign-off's
+  (``runs/density_fill.rst``).
+* The scan simulation shifts the chains and does not capture, and the
+  equivalence proofs hold ``scan_en`` low.
+* The chip's own drop from its bumps to the top's straps, and the chip's
+  clock tree to the two clock pins.
