@@ -67,7 +67,9 @@ eco 1, round 2                   inari_trg  eco        0.255    0        0.103  
 
 Sign-off runs (whole, both modes at slow, typical and fast, extracted).
 From the repair stage on, the flow's figures use the scaled extraction of
-``eco.rst``. Sign-off 2 and 3 are ``make signoff`` runs from clean checkouts.
+``eco.rst``. Sign-off 2 to 4 and the release run are ``make signoff`` runs
+from clean checkouts. The release run recorded the figures (``record`` not
+applicable), sign-off 4 compared them with ``runs/signoff.csv``.
 
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 Run                        Level      Verdict   WNS      Hold   Checks  DRC  Area um2    Record
@@ -78,5 +80,16 @@ sign-off 2, 5276bda        trg_tile   PASS      0.223    0.082  27/27   0    490
 sign-off 2, 5276bda        inari_trg  PASS      0.206    0.081  30/30   0    249,747     signoff_release.rst
 sign-off 3, f8e9b54        trg_tile   PASS      0.223    0.082  27/27   0    490,481     signoff_release.rst
 sign-off 3, f8e9b54        inari_trg  PASS      0.206    0.081  30/30   0    249,747     signoff_release.rst
+sign-off 4, 0b0d085        trg_tile   PASS      0.223    0.082  29/29   0    490,481     release_1_0.rst
+sign-off 4, 0b0d085        inari_trg  PASS      0.206    0.081  31/31   0    249,747     release_1_0.rst
+release 1.0, feaa049       trg_tile   PASS      0.223    0.082  28/28   0    490,481     release_1_0.rst
+release 1.0, feaa049       inari_trg  PASS      0.206    0.081  30/30   0    249,747     release_1_0.rst
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 
+
+Records of checks and trials outside the flow's runs: ``exceptions.rst``
+(every timing exception read against the routed design), ``scan.rst`` (scan
+completeness), ``clock_latency.rst`` (clock insertion per pin group and
+what the timing views carry), ``pins.rst`` (pin tables and their check),
+``mutants.rst`` (the mutant survivors), ``density_fill.rst`` (the fill
+trial) and ``equivalence.rst``.

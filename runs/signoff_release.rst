@@ -103,4 +103,6 @@ shift simulation alone, which shifts and does not capture. The tile's
 remaining mutant survivors (19 and 21 in low-order bits that no later
 addition carries into the stored word, 5 and 10 in registers that the
 minimum reset clears through their inputs) were judged by reading the
-mutated netlist, and the command did not prove them equivalent.
+mutated netlist, and the command did not prove them equivalent. Four of the
+seven survivors were later proved and one killed (``runs/mutants.rst``), and
+the release run is in ``runs/release_1_0.rst``.
