@@ -170,25 +170,29 @@ it is ignored and a read returns zero. Reserved bits read zero.
 Register map
 ============
 
-=================  =========  ====  ==========  =======================================
-Address            Name       Acc.  Reset       Fields
-=================  =========  ====  ==========  =======================================
-0x0000             ID         RO    0x545247nn  [7:0] SECTIONS, [31:8] 0x545247
-0x0001             CONTROL    RW    0x00000000  [0] TRIG_EN, [7:4] CH_MASK,
-                                                [9:8] VOTE_K - 1, [19:16] WINDOW - 1
-0x0002             POSTTRIG   RW    0x00000000  [9:0] PTC
-0x0003             COMMIT     WO    \-          write [0] = 1 starts a commit; reads 0
-0x0004             STATUS     RO    0x00000000  [1:0] ring state (0 fill, 1 ready,
-                                                2 post-trigger, 3 readout),
-                                                [2] TRIG_EN active
-0x0005             LOST_HITS  RO    0x00000000  [15:0] refused hits, saturating
-0x0006             EVENTS     RO    0x00000000  [15:0] accepted hits, wrapping
-0x0010 + c         ALIGN      RW    0x00000000  [1:0] ALIGN_c
-0x0014 + c         DELAY      RW    0x00000000  [4:0] DELAY_c
-0x0018 + c         THR        RW    0x00FFFFFF  [23:0] THR_c
-0x0020 + 4c + s    COEF       RW    0x00000000  [7:0] A1, [15:8] A2 of section s
-                                                (0-based) of channel c
-=================  =========  ====  ==========  =======================================
+=================  ============  ====  ==========  ==========================================
+Address            Name          Acc.  Reset       Fields
+=================  ============  ====  ==========  ==========================================
+0x0000             ID            RO    0x545247nn  [7:0] SECTIONS, [31:8] 0x545247
+0x0001             CONTROL       RW    0x00000000  [0] TRIG_EN, [7:4] CH_MASK,
+                                                   [9:8] VOTE_K - 1, [19:16] WINDOW - 1
+0x0002             POSTTRIG      RW    0x00000000  [9:0] PTC
+0x0003             COMMIT        WO    \-          write [0] = 1 starts a commit; reads 0
+0x0004             STATUS        RO    0x00000000  [1:0] ring state (0 fill, 1 ready,
+                                                   2 post-trigger, 3 readout),
+                                                   [2] TRIG_EN active
+0x0005             LOST_HITS     RO    0x00000000  [15:0] refused hits, saturating
+0x0006             EVENTS        RO    0x00000000  [15:0] accepted hits, wrapping
+0x0007             HIT_TIME      RO    0x00000000  [31:0] cycle count at the edge at which
+                                                   the last accepted hit's vote rose
+0x0008             HIT_CHANNELS  RO    0x00000000  [3:0] enabled channels stretched high
+                                                   in that vote, bit c for channel c
+0x0010 + c         ALIGN         RW    0x00000000  [1:0] ALIGN_c
+0x0014 + c         DELAY         RW    0x00000000  [4:0] DELAY_c
+0x0018 + c         THR           RW    0x00FFFFFF  [23:0] THR_c
+0x0020 + 4c + s    COEF          RW    0x00000000  [7:0] A1, [15:8] A2 of section s
+                                                   (0-based) of channel c
+=================  ============  ====  ==========  ==========================================
 
 *c* is the channel (0 to 3) and *s* the section (0 to 2). A ``COEF`` address
 with ``s >= SECTIONS`` is unmapped. RW registers are shadow registers: a read
@@ -196,12 +200,41 @@ returns the shadow value, which is active only after a commit. Shadow
 registers reset to the safe values in the table when ``rst_cfg_n`` is
 asserted. A write to an RO register is acknowledged and ignored.
 
-``STATUS``, ``LOST_HITS`` and ``EVENTS`` are read through a snapshot of the
-core. A read of any of the three copies all three in one core cycle and
-returns the addressed one, so two reads give values from two different
-snapshots. Counters clear on a core reset only. ``LOST_HITS`` stops at
-0xFFFF and ``EVENTS`` wraps to 0. ``STATUS[2]`` is ``TRIG_EN`` of the set
-that the coincidence uses.
+``STATUS``, ``LOST_HITS``, ``EVENTS``, ``HIT_TIME`` and ``HIT_CHANNELS`` are
+the status registers, read through a snapshot of the core. A read of any of
+the five copies all five at one core edge and returns the addressed one, so
+two reads give values from two different snapshots. Counters and hit
+registers clear on a core reset only. ``LOST_HITS`` stops at 0xFFFF and
+``EVENTS`` wraps to 0. ``STATUS[2]`` is ``TRIG_EN`` of the set that the
+coincidence uses.
+
+``HIT_TIME`` and ``HIT_CHANNELS`` describe the last accepted hit at the edge
+at which its vote rose. ``HIT_TIME`` is the core's cycle count, which loads 1
+at the edge that takes the first samples after a core reset. The specification
+defines both registers and gives the offset from the capture of the triggering
+pair at ``smp_data`` (Hit time and channels). Both read 0 until the first hit
+accepted after a core reset. An accepted hit always sets at least one bit of
+``HIT_CHANNELS``, so a 0 there means that none has been accepted since the
+core reset. Refused hits and hits while ``TRIG_EN`` is off leave both
+registers unchanged.
+
+One snapshot is coherent, with ``EVENTS`` counting exactly the hit whose time
+and channels it holds, but each read takes a snapshot of its own. To read a
+coherent set, software reads ``EVENTS``, ``HIT_TIME``, ``HIT_CHANNELS`` and
+``EVENTS`` again, and uses the time and channels only when the two ``EVENTS``
+values are equal. Otherwise a hit was accepted between the reads, and the
+sequence is repeated. Accepted hits are more than 3,072 cycles apart, because
+the ring accepts no hit until the previous event is read out, so ``EVENTS``
+cannot come round to the same value within one sequence. The sequence also
+needs no core reset between its first and last read, since that clears all
+three.
+
+Release 1.0 lacks ``HIT_TIME`` and ``HIT_CHANNELS``. There 0x0007 and 0x0008
+are unmapped and read 0 at once, also while a commit is in flight or the core
+is in reset, and the snapshot holds only the other three registers. ``ID``
+returns the same value in both releases, so the release is not visible in
+``ID``. Once a hit has been accepted, ``HIT_CHANNELS`` tells them apart:
+1.1 returns at least one channel and 1.0 returns 0.
 
 Resets at the ports
 ===================
@@ -251,9 +284,28 @@ check                                       the core drops its acknowledge
 ``rst_core_n`` during a commit              Active set reset to the safe values.
                                             A request still high when the core
                                             leaves reset is served as a new commit
-Status snapshot in the cycle of a hit       Order free: the count may or may not
-                                            include that hit, the next snapshot
-                                            does
+Status snapshot in the cycle of an          Order free: the snapshot holds the
+accepted hit                                previous hit's ``HIT_TIME`` and
+                                            ``HIT_CHANNELS`` with the old
+                                            ``EVENTS``, or this hit's with the new
+                                            ``EVENTS``, never a mix. The next
+                                            snapshot holds this hit
+Status snapshot in the cycle of a refused   Order free: ``LOST_HITS`` may or may
+hit                                         not include it. ``EVENTS`` and the hit
+                                            registers are the same either way
+Reads of ``EVENTS`` and ``HIT_TIME`` with   Two snapshots, which can belong to
+an accepted hit between them                different hits. Software reads
+                                            ``EVENTS`` again (Register map)
+``rst_cfg_n`` during a status read          No ``cfg_ack``. The core may or may not
+                                            take its snapshot, the hit registers
+                                            are unchanged, and the next read takes
+                                            a new snapshot
+``rst_core_n`` during a status read         Order free: the values from before the
+                                            reset, or those after it (hit registers
+                                            0). The snapshot clears asynchronously,
+                                            so a reset asserted at the ``clk_cfg``
+                                            edge that takes the read data can
+                                            return a mix of the two
 Commit whose coincidence load meets a hit   The hit is judged with the old set,
 at the same edge                            the load acts from the next edge
 Commit during post-trigger or readout       Applied at its tag. The event keeps

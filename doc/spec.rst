@@ -15,6 +15,13 @@ hardened once and placed four times. ``inari_trg`` holds the feeder, the ring
 buffers, the coincidence, the readout and the register block. The kit is IHP
 SG13G2. Timing figures are at the slow corner (1.08 V, 125 C) unless stated.
 
+This document describes release 1.1. It adds two read-only registers to the
+register block, ``HIT_TIME`` and ``HIT_CHANNELS``, which keep the time and
+the voting channels of the last accepted hit (Hit time and channels).
+Release 1.0 (tag ``v1.0``) lacks them and is otherwise the same. The change
+is made as a functional ECO on the routed 1.0 top, so ``rtl/`` stays at 1.0
+and the RTL of 1.1 is ``rtl/`` with ``eco/release_1_1.patch`` applied.
+
 The reference model in ``model/`` implements every formula below bit for bit.
 Where this document and the model disagree, the document is corrected first.
 
@@ -230,10 +237,11 @@ stood before edge *t*. Values before reset count as zero.
 A hit is *accepted* when the trigger is enabled (``TRIG_EN`` in the active
 set), the ring is being written (state fill or ready, not post-trigger or
 readout) and the whole event it would freeze holds pairs written since the
-last core reset or re-arm (Ring buffers). An accepted
-hit pulses ``trig_out`` for one cycle and starts the post-trigger count. Every
-other hit with ``TRIG_EN`` active is counted in ``LOST_HITS``. Hits while
-``TRIG_EN`` is off are not counted.
+last core reset or re-arm (Ring buffers). An accepted hit pulses ``trig_out``
+for one cycle, starts the post-trigger count, is counted in ``EVENTS`` and
+loads ``HIT_TIME`` and ``HIT_CHANNELS``, all at the same edge. Every other hit
+with ``TRIG_EN`` active is counted in ``LOST_HITS`` and changes nothing else.
+Hits while ``TRIG_EN`` is off are not counted.
 
 Trigger latency
 ===============
@@ -267,6 +275,118 @@ SECTIONS      Threshold       Trigger latency (cycles)
 
 The model computes these figures in its tests. The bench measures the same
 case and reports ``FIGURE trigger_latency``.
+
+Hit time and channels
+=====================
+
+The coincidence keeps, for software, the time of the last accepted hit in
+``HIT_TIME`` and the channels that voted for it in ``HIT_CHANNELS``. Both are
+new in release 1.1 and are read through the status snapshot (Status).
+
+Cycle count
+-----------
+
+The time base is a 32-bit count on ``clk_core``. Let *t1* be the first edge
+at which the core is out of reset, which is also the edge that captures the
+first samples after the reset. At the register level the count holds
+
+    N(t1) = 1,    N(t) = (N(t - 1) + 1) mod 2^32 for every later edge *t*
+
+so ``N(t) = (t - t1 + 1) mod 2^32``. The count steps at every edge, whatever
+the settings, the ring and the register port do, and wraps to 0 once every
+2^32 cycles (28.6 s). Only a core reset clears it, and it cannot be read by
+itself. It is built from two 16-bit halves with the carry into the upper half
+registered one edge ahead. That is not visible at the register level, but it
+makes the step from 0x0000FFFF to 0x00010000 the one to test.
+
+Hit registers
+-------------
+
+Let a hit be accepted at edge *t_trig* (Coincidence), so that
+``v(t_trig - 1) = 1`` and ``v(t_trig - 2) = 0``, and let
+``t_v = t_trig - 1`` be the edge at which the vote rose. At *t_trig*, the
+edge at which ``EVENTS`` counts the hit and ``trig_out`` goes high:
+
+* ``HIT_TIME`` holds ``N(t_v)``,
+* bit *c* of ``HIT_CHANNELS`` holds 1 when channel *c* is enabled in
+  ``CH_MASK`` and ``d_c`` is high at one or more of the edges
+  ``t_v - WINDOW`` to ``t_v - 1``, and 0 otherwise.
+
+Both registers therefore describe the edge at which the vote rose, one edge
+before ``trig_out``. ``HIT_CHANNELS`` is the set of stretched, enabled bits
+that the vote register counted at *t_v*, with the settings held before
+*t_v*. It has at least ``VOTE_K`` bits set and may have more. With
+``WINDOW`` above 1 it also lists channels whose ``trig_local`` arrived up to
+``WINDOW - 1`` cycles before the one that completed the vote.
+
+A refused hit (counted in ``LOST_HITS``) and a hit while ``TRIG_EN`` is off
+leave both registers unchanged, so they keep the last accepted hit until the
+next one. A re-arm does not change them. After a core reset both are 0 until
+the first accepted hit. Every accepted hit sets at least one bit of
+``HIT_CHANNELS``, so ``HIT_CHANNELS = 0`` means that no hit has been accepted
+since the core reset. ``HIT_TIME = 0`` does not mean that, because the count
+passes 0 at every wrap.
+
+Offset from the sample pins
+---------------------------
+
+Software usually wants the cycle at which the impulse stood at the pins. We
+call the pair of channel *c* whose ``trig_local`` completes the vote the
+*triggering pair*, and let *t0* be the edge that captures it at
+``smp_data``. The pipeline figures of the sections above give the edges at
+which it passes the registers up to the vote:
+
+=================================  ===============================================
+Register                           Takes the triggering pair at edge
+=================================  ===============================================
+Feeder output register             ``t0 + 2 + ALIGN_c`` (Feeder)
+Tile input register                ``t0 + 3 + ALIGN_c``
+``trig_local`` at the tile output  ``t0 + 3*SECTIONS + 20 + ALIGN_c`` (Tile latency)
+Top's ``trig_local`` register      ``t0 + 3*SECTIONS + 21 + ALIGN_c``
+Delay register                     ``t0 + 3*SECTIONS + 22 + ALIGN_c + DELAY_c``
+Vote register (*t_v*)              ``t0 + 3*SECTIONS + 23 + ALIGN_c + DELAY_c``
+=================================  ===============================================
+
+The count steps by one at each edge, so with no core reset in between
+
+    HIT_TIME = (N(t0) + 23 + 3*SECTIONS + ALIGN_c + DELAY_c) mod 2^32
+
+and ``trig_out`` goes high at the next edge, at which the count loads
+``HIT_TIME + 1``. In the configuration of Trigger latency the triggering pair
+is ``SECTIONS + 3`` pairs after the impulse (one pair through each section and
+three to the boxcar crossing), so there ``HIT_TIME`` is the count of the
+impulse's capture edge plus the trigger latency less one.
+
+============  ==============================  ================================
+SECTIONS      HIT_TIME - N(t0)                Trigger latency case, from the
+                                              impulse's capture edge
+============  ==============================  ================================
+1             26 + ALIGN_c + DELAY_c          30
+2             29 + ALIGN_c + DELAY_c          34
+3             32 + ALIGN_c + DELAY_c          38
+============  ==============================  ================================
+
+For example, at ``SECTIONS = 2`` with ``ALIGN_c = 0`` and ``DELAY_c = 5``, a
+triggering pair captured at the edge that loads N = 1,000 gives
+``HIT_TIME = 1,034``, and ``trig_out`` is high after the edge that loads
+1,035.
+
+``ALIGN_c`` enters because the feeder's output holds the pin pair captured
+``ALIGN_c`` cycles earlier than at zero alignment (Feeder). The offset is
+therefore per channel. Software that turns ``HIT_TIME`` into a pin cycle
+uses the alignment and delay of the channel whose pair completed the vote.
+For any other channel in ``HIT_CHANNELS``, ``HIT_TIME - N(t0)`` of its pair
+is its own offset or up to ``WINDOW - 1`` more.
+
+Across a commit that changes ``ALIGN_c`` or ``DELAY_c`` a pair can be seen
+twice or not at all. The relation then holds with the alignment with which
+the feeder took the pair and the delay that the delay register used at edge
+``t_v - 1``. The tagged pair, for example, has the old ``ALIGN_c`` and the
+new ``DELAY_c``, because the feeder switches at the apply edge and the
+coincidence only when the tagged pair's ``trig_local`` enters the top. A vote
+raised by a commit through a new ``CH_MASK``, ``VOTE_K`` or ``WINDOW`` need
+not have a completing pair, and every channel in ``HIT_CHANNELS`` is then at
+its offset or up to ``WINDOW - 1`` more.
 
 Ring buffers
 ============
@@ -372,8 +492,19 @@ Status
 
 Status registers are captured in the core by a snapshot handshake of the same
 kind: a read of a status register raises a request, the core copies
-``STATUS``, ``LOST_HITS`` and ``EVENTS`` into snapshot registers in one cycle
-and acknowledges, and the read returns the addressed value.
+``STATUS``, ``LOST_HITS``, ``EVENTS``, ``HIT_TIME`` and ``HIT_CHANNELS`` into
+snapshot registers at one edge and acknowledges, and the read returns the
+addressed value. Release 1.0 copies only the first three.
+
+``EVENTS``, ``HIT_TIME`` and ``HIT_CHANNELS`` load at the same edge (Hit time
+and channels), and the ring state in ``STATUS`` leaves ready at that edge too.
+One snapshot is therefore coherent: ``EVENTS`` counts exactly the hit whose
+time and channels it holds. A snapshot taken at the edge of an accepted hit or
+before it holds the previous hit with the previous count, and one taken at any
+later edge holds the new hit with the new count. A read returns only the
+addressed register, however, and each status read makes its own snapshot. The
+interface description gives the sequence of reads that software uses to get a
+coherent set.
 
 Resets
 ======
@@ -389,13 +520,18 @@ are ignored while it is asserted. The active set becomes zero coefficients,
 maximum thresholds, zero alignments and delays, ``WINDOW = 1``,
 ``VOTE_K = 1``, ``CH_MASK = 0``, ``TRIG_EN = 0`` and ``PTC = 0``, so the
 trigger is disarmed until the next commit. A commit request that is high when
-the core leaves reset is served then, as a new commit.
+the core leaves reset is served then, as a new commit. The reset also clears
+the cycle count, ``HIT_TIME``, ``HIT_CHANNELS`` and the snapshot. The count
+restarts with 1 at the first edge out of reset, and both hit registers read 0
+until the first hit accepted after that, which needs a commit first.
 
 ``rst_cfg_n`` alone clears the register port, the shadow registers (to the
 same safe values) and the ``clk_cfg`` side of both handshakes. The core keeps
-running on its active set. ``cfg_ack`` is low while it is asserted. A commit
-whose request is dropped before step 3 is not applied. One that has passed
-step 3 completes, and its acknowledge is dropped by the core.
+running on its active set. The cycle count, ``HIT_TIME``, ``HIT_CHANNELS`` and
+the snapshot are core registers and keep their values, and a status read after
+the reset returns them through a new snapshot. ``cfg_ack`` is low while it is
+asserted. A commit whose request is dropped before step 3 is not applied. One
+that has passed step 3 completes, and its acknowledge is dropped by the core.
 
 A register access, commit or status read that needs the core waits, with
 ``cfg_ack`` low, while the core is in reset.
