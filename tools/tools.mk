@@ -4,19 +4,21 @@ SYNTH_TOOL := gatesyn
 PNR_TOOL   := laypnr
 SYNTH_SCRIPT := tools/synth.tcl
 
-# Synthesis of level $(1) into $(BUILD)/$(1)
-synth_run = TMPDIR=/tmp LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+# Synthesis of build $(1) into $(BUILD)/$(1), of the design level $(2)
+synth_run_as = TMPDIR=/tmp LEVEL=$(2) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(call synth_env,$(1)) \
 	$(SYNTH_TOOL) --run-record $(BUILD)/$(1)/1_synth.run.json $(SYNTH_SCRIPT) \
 	> $(BUILD)/$(1)/1_synth.log 2>&1 \
 	|| { tail -n 40 $(BUILD)/$(1)/1_synth.log; exit 1; }
+synth_run = $(call synth_run_as,$(1),$(1))
 
-# Stage script $(2) of level $(1), log $(3)
-pnr_run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+# Stage script $(2) in $(BUILD)/$(1), log $(3), of the design level $(4)
+pnr_run_as = LEVEL=$(4) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_ENV) \
 	$(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) $(2) \
 	> $(BUILD)/$(1)/$(3).log 2>&1 \
 	|| { tail -n 40 $(BUILD)/$(1)/$(3).log; exit 1; }
+pnr_run = $(call pnr_run_as,$(1),$(2),$(3),$(1))
 
 tool_versions:
 	@$(SYNTH_TOOL) --version
