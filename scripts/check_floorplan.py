@@ -580,24 +580,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", action="append", choices=list(TARGETS),
                         help="level to check (default: both)")
-    parser.add_argument("--def", dest="def_file", help="final DEF (default build/LEVEL/6_final.def)")
+    parser.add_argument("--def", dest="def_file", help="final DEF (default 6_final.def of build/trg_tile, "
+                        "or of TOP_BUILD for the top, which is build/inari_trg unless set)")
     parser.add_argument("--start-def", help="floorplan DEF whose utilization is held to the target "
-                        "(default build/LEVEL/2_floorplan.def, or --def when that is given)")
+                        "(default 2_floorplan.def of the same folder, or --def when that is given)")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL/config.tcl)")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF (default: kit, SRAM and tile)")
     parser.add_argument("--final", action="store_true",
                         help="also hold the top's abstract LEF and final GDS to the keep-out")
-    parser.add_argument("--abstract", help="top's abstract LEF (default build/inari_trg/inari_trg.lef)")
-    parser.add_argument("--gds", help="top's final GDS (default build/inari_trg/6_final.gds)")
+    parser.add_argument("--abstract", help="top's abstract LEF (default TOP_BUILD/inari_trg.lef)")
+    parser.add_argument("--gds", help="top's final GDS (default TOP_BUILD/6_final.gds)")
     args = parser.parse_args()
     levels = args.level or list(TARGETS)
     if (args.def_file or args.settings) and len(levels) != 1:
         parser.error("--def and --settings need exactly one --level")
 
+    top_build = os.environ.get("TOP_BUILD", "build/inari_trg")
+    level_builds = {"trg_tile": "build/trg_tile", "inari_trg": top_build}
     misses = 0
     for level in levels:
         report = Report(level)
-        def_file = args.def_file or f"build/{level}/6_final.def"
+        def_file = args.def_file or f"{level_builds[level]}/6_final.def"
         settings_file = args.settings or f"flow/{level}/config.tcl"
         lefs = [f"{PLATFORM}/lef/sg13g2_tech.lef", f"{PLATFORM}/lef/sg13g2_stdcell.lef", f"{PLATFORM}/lef/{SRAM}.lef"]
         if level == "inari_trg" and not args.lef:
@@ -614,7 +617,7 @@ def main():
         print(f"{level:10s} {'def':24s} {def_file}")
         # The targets are where a level starts: its floorplan with scan flops in.
         # Placement adds repair buffers, which are reported and not held.
-        start_file = args.start_def or (def_file if args.def_file else f"build/{level}/2_floorplan.def")
+        start_file = args.start_def or (def_file if args.def_file else f"{level_builds[level]}/2_floorplan.def")
         try:
             start = design if start_file == def_file else read_def(start_file)
         except (OSError, ValueError) as error:
@@ -629,8 +632,8 @@ def main():
             check_aspect(report, design)
             check_keepout(report, design, macros, lef_vias)
             if args.final or args.abstract or args.gds:
-                check_abstract_keepout(report, args.abstract or "build/inari_trg/inari_trg.lef", design["die"])
-                check_gds_keepout(report, args.gds or "build/inari_trg/6_final.gds", design["die"])
+                check_abstract_keepout(report, args.abstract or f"{top_build}/inari_trg.lef", design["die"])
+                check_gds_keepout(report, args.gds or f"{top_build}/6_final.gds", design["die"])
             check_macros(report, design, macros)
         check_scan(report, level, design, macros)
         misses += report.misses

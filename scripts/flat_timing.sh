@@ -6,6 +6,7 @@
 # (6_final.CORNER.spef), and the port budgets count from the reference pins
 # that the top's own timing chose (6_final.MODE.reference.txt). Any other stage (4_2_cts, say) takes a
 # netlist and placement-estimated parasitics written from that stage's DEF.
+# The top's files come from TOP_BUILD (build/inari_trg by default).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,7 +19,6 @@ corners="slow fast"
 modes="func shift"
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
-cd "$root"
 
 fail() {
   echo "flat timing: $*"
@@ -26,19 +26,27 @@ fail() {
   exit 1
 }
 
+top_build=build/inari_trg
+if [ -n "${TOP_BUILD:-}" ]; then
+  top_build=$(cd "$TOP_BUILD" && pwd) || fail "no folder $TOP_BUILD"
+fi
+cd "$root"
+
 # Netlist and per-corner parasitics of one level: sets netlist_LEVEL and spef_LEVEL_CORNER
 level_views() {
   local level=$1 stage=$2 corner
+  local dir=build/$level
+  [ "$level" = inari_trg ] && dir=$top_build
   if [ "$stage" = final ]; then
-    eval "netlist_$level=build/$level/6_final.v"
+    eval "netlist_$level=$dir/6_final.v"
     for corner in $corners; do
-      local spef=build/$level/6_final.$corner.spef
+      local spef=$dir/6_final.$corner.spef
       eval "spef_${level}_$corner=$spef"
     done
   else
-    local def=build/$level/$stage.def
+    local def=$dir/$stage.def
     [ -s "$def" ] || fail "missing $def"
-    local out=$build/${level}_$stage
+    local out=$build/$(basename "$dir")_$stage
     if [ ! "$out.spef" -nt "$def" ]; then
       local tile_dir=""
       [ "$level" = inari_trg ] && tile_dir=build/trg_tile
@@ -71,7 +79,7 @@ run() {
   echo "flat timing: $mode $corner, parasitics $top_spef and $tile_spef"
   local reference=""
   if [ "$top_stage" = final ]; then
-    reference=build/inari_trg/6_final.$mode.reference.txt
+    reference=$top_build/6_final.$mode.reference.txt
     [ -s "$reference" ] || { echo "flat timing: missing $reference"; echo 1 > "$report.status"; return; }
   fi
   rm -f "$report.summary.txt"

@@ -2,6 +2,7 @@
 # Trigger latency of the top-level testbench's latency run on netlists
 # Usage: netlist_latency.sh [final|synth|STAGE]  (stage of both levels' netlists,
 #        final by default), or netlist_latency.sh TOP.v TILE.v
+# The top's netlist is taken from TOP_BUILD (build/inari_trg by default).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -22,7 +23,7 @@ else
     synth) file=1_synth.v ;;
     *) file=$stage.v ;;
   esac
-  top=$root/build/inari_trg/$file
+  top=${TOP_BUILD:-$root/build/inari_trg}/$file
   tile=$root/build/trg_tile/$file
   name=$stage
 fi

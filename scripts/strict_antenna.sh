@@ -2,13 +2,17 @@
 # Antenna check of a level's GDS with a stricter form of the kit's deck, in
 # which a driver that only a higher metal joins gives a net no protection
 # Usage: strict_antenna.sh LEVEL [GDS]   (report in build/checks/antenna/LEVEL.lyrdb)
+# The top's GDS is taken from TOP_BUILD (build/inari_trg by default), and
+# ANTENNA_BUILD moves the report.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 level=${1:?usage: strict_antenna.sh LEVEL}
 decks=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-gds=${2:-$root/build/$level/6_final.gds}
-out=$root/build/checks/antenna
+level_dir=$root/build/$level
+[ "$level" = inari_trg ] && level_dir=${TOP_BUILD:-$level_dir}
+gds=${2:-$level_dir/6_final.gds}
+out=${ANTENNA_BUILD:-$root/build/checks/antenna}
 mkdir -p "$out"
 
 [ -s "$decks/antenna.drc" ] || { echo "strict antenna: no kit deck at $decks"; exit 1; }

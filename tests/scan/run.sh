@@ -2,7 +2,8 @@
 # Scan shift simulation through every chain of a stitched level
 # Usage: run.sh trg_tile|inari_trg [NETLIST [TILE NETLIST]]
 # Without a netlist the level's final netlist is taken, or else a netlist
-# written from its latest stitched layout stage.
+# written from its latest stitched layout stage. The top's build folder is
+# TOP_BUILD (build/inari_trg by default).
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -10,6 +11,7 @@ level=${1:-trg_tile}
 build=${SCAN_BUILD:-$root/build/checks/scan}
 limit=${SCAN_TIMEOUT:-900}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
+top_build=${TOP_BUILD:-$root/build/inari_trg}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
@@ -19,6 +21,7 @@ build=$(cd "$build" && pwd)
 stitched_netlist() {
   local name=$1
   local dir=$root/build/$name
+  [ "$name" = inari_trg ] && dir=$top_build
   if [ -s "$dir/6_final.v" ]; then
     echo "$dir/6_final.v"
     return 0
@@ -26,13 +29,16 @@ stitched_netlist() {
   local stage
   for stage in 5_3_eco 5_2_route 5_1_groute 4_2_cts 4_1_stitch; do
     if [ -s "$dir/$stage.def" ]; then
-      local out=$build/${name}_$stage.v
+      # Named after the folder, so that two top folders never share a netlist
+      local base
+      base=$(basename "$dir")
+      local out=$build/${base}_$stage.v
       if [ ! "$out" -nt "$dir/$stage.def" ]; then
         local lefs="read_lef $platform/lef/sg13g2_tech.lef; read_lef $platform/lef/sg13g2_stdcell.lef"
         lefs="$lefs; read_lef $platform/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
         [ "$name" = inari_trg ] && lefs="$lefs; read_lef $root/build/trg_tile/trg_tile.lef"
-        echo "$lefs; read_def $dir/$stage.def; write_verilog $out" > "$build/${name}_write.tcl"
-        openroad -no_init -no_splash -exit "$build/${name}_write.tcl" > "$build/${name}_write.log" 2>&1 \
+        echo "$lefs; read_def $dir/$stage.def; write_verilog $out" > "$build/${base}_write.tcl"
+        openroad -no_init -no_splash -exit "$build/${base}_write.tcl" > "$build/${base}_write.log" 2>&1 \
           || { echo "scan: could not write a netlist from $dir/$stage.def" >&2; return 1; }
       fi
       echo "$out"

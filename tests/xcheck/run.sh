@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Four-state check of inari_trg on the RTL or on the synthesized netlists
 # Usage: run.sh rtl [RTL folder] | run.sh netlist [TOP netlist] [TILE netlist]
+# Without a top netlist, 1_synth.v of TOP_BUILD (build/inari_trg by default) is taken.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -24,7 +25,7 @@ case "$kind" in
     netlist=0
     ;;
   netlist)
-    sources=("${2:-$root/build/inari_trg/1_synth.v}" "${3:-$root/build/trg_tile/1_synth.v}")
+    sources=("${2:-${TOP_BUILD:-$root/build/inari_trg}/1_synth.v}" "${3:-$root/build/trg_tile/1_synth.v}")
     netlist=1
     ;;
   *)
