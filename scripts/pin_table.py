@@ -2,6 +2,8 @@
 """Pin table and pin placement commands of a routed level, from its DEF"""
 
 import csv
+import difflib
+import io
 import os
 import re
 import subprocess
@@ -155,24 +157,24 @@ def summary_rows(rows):
     return summary
 
 
-def write_outputs(level, def_path, out_dir):
+def table_files(level, def_path, made):
+    """Text of the CSV, the table for the documents and the pin placement commands,
+    and the rows they were made from."""
     die, pins = read_pins(def_path)
     rows = table_rows(level, die, pins)
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
-                            text=True, check=True).stdout.strip()
-    made = f"made by scripts/pin_table.py from {def_path}, commit {commit}"
-    os.makedirs(out_dir, exist_ok=True)
+    files = {}
 
     # CSV
     fields = ["name", "direction", "edge", "layer", "x_um", "y_um", "width_um", "height_um",
               "shapes", "interface"]
-    with open(os.path.join(out_dir, f"{level}_pins.csv"), "w", newline="") as handle:
-        handle.write(f"# {made}\n")
-        writer = csv.writer(handle)
-        writer.writerow(fields)
-        for row in rows:
-            writer.writerow([f"{row[field]:.3f}" if isinstance(row[field], float) else row[field]
-                             for field in fields])
+    text = io.StringIO()
+    text.write(f"# {made}\n")
+    writer = csv.writer(text)
+    writer.writerow(fields)
+    for row in rows:
+        writer.writerow([f"{row[field]:.3f}" if isinstance(row[field], float) else row[field]
+                         for field in fields])
+    files[f"{level}_pins.csv"] = text.getvalue()
 
     # Table for the documents
     title = f"{level} pins"
@@ -187,8 +189,7 @@ def write_outputs(level, def_path, out_dir):
                          row["edge"], row["layer"], f"{row['x_um']:.3f}", f"{row['y_um']:.3f}",
                          f"{row['width_um']:.2f} x {row['height_um']:.2f}", row["shapes"],
                          row["interface"]] for row in rows])
-    with open(os.path.join(out_dir, f"{level}_pins.rst"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    files[f"{level}_pins.rst"] = "\n".join(lines) + "\n"
 
     # Pin placement commands; the supplies come from the power grid script.
     # A pin that touches the die edge is forced onto it, so a floorplan of the
@@ -205,9 +206,56 @@ def write_outputs(level, def_path, out_dir):
         lines.append(f"place_pin -pin_name {{{row['name']}}} -layer {row['layer']} "
                      f"-location {{{row['x_um']:.3f} {row['y_um']:.3f}}} "
                      f"-pin_size {{{row['width_um']:.3f} {row['height_um']:.3f}}}{force}")
-    with open(os.path.join(out_dir, f"{level}_pins.tcl"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
+    files[f"{level}_pins.tcl"] = "\n".join(lines) + "\n"
+    return files, rows
+
+
+def write_outputs(level, def_path, out_dir):
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                            text=True, check=True).stdout.strip()
+    files, rows = table_files(level, def_path, f"made by scripts/pin_table.py from {def_path}, commit {commit}")
+    os.makedirs(out_dir, exist_ok=True)
+    for name, text in files.items():
+        with open(os.path.join(out_dir, name), "w", newline="") as handle:
+            handle.write(text)
     print(f"pin table: {len(rows)} pins of {level} from {def_path} into {out_dir}")
+
+
+def show(value):
+    return f"{value:.3f}" if isinstance(value, float) else str(value)
+
+
+def compare(level, reference_path, candidate_path):
+    """The candidate's pin table must equal the reference's in every file but
+    the header line, which names the DEF and the commit."""
+    reference, reference_rows = table_files(level, reference_path, "")
+    candidate, candidate_rows = table_files(level, candidate_path, "")
+    before = {row["name"]: row for row in reference_rows}
+    after = {row["name"]: row for row in candidate_rows}
+    pins = 0
+    for name in sorted(set(before) | set(after), key=bit_key):
+        if name not in after:
+            print(f"pin compare: {name} missing")
+        elif name not in before:
+            print(f"pin compare: {name} is new")
+        elif before[name] != after[name]:
+            changes = [f"{key} {show(before[name][key])} to {show(after[name][key])}"
+                       for key in before[name] if before[name][key] != after[name][key]]
+            print(f"pin compare: {name} " + ", ".join(changes))
+        else:
+            continue
+        pins += 1
+    lines = 0
+    for name in reference:
+        changed = [line for line in difflib.unified_diff(reference[name].splitlines(), candidate[name].splitlines(),
+                                                         n=0, lineterm="")
+                   if line[:1] in "+-" and line[:3] not in ("+++", "---")]
+        lines += len(changed)
+        for line in changed[:6]:
+            print(f"pin compare: {name} {line}")
+    print(f"pin compare: {level}, {len(after)} pins of {candidate_path} against {len(before)} of "
+          f"{reference_path}, {pins} pins and {lines} table lines differ")
+    return pins == 0 and lines == 0
 
 
 def check(level, reference_path, candidate_path):
@@ -237,12 +285,15 @@ def main():
     level = os.environ.get("LEVEL", "")
     if level not in INTERFACES:
         raise SystemExit(f"pin table: LEVEL must be one of {', '.join(INTERFACES)}")
-    def_path = os.environ.get("DEF", f"build/{level}/6_final.def")
+    level_dir = os.environ.get("TOP_BUILD", "build/inari_trg") if level == "inari_trg" else f"build/{level}"
+    def_path = os.environ.get("DEF", os.path.join(level_dir, "6_final.def"))
     if len(sys.argv) == 3 and sys.argv[1] == "--check":
         sys.exit(0 if check(level, def_path, sys.argv[2]) else 1)
+    if len(sys.argv) == 3 and sys.argv[1] == "--compare":
+        sys.exit(0 if compare(level, def_path, sys.argv[2]) else 1)
     if len(sys.argv) != 1:
-        raise SystemExit("usage: LEVEL=trg_tile|inari_trg [DEF=6_final.def] [OUT_DIR=folder] "
-                         "pin_table.py [--check OTHER.def]")
+        raise SystemExit("usage: LEVEL=trg_tile|inari_trg [TOP_BUILD=folder] [DEF=6_final.def] [OUT_DIR=folder] "
+                         "pin_table.py [--check APPLIED.def | --compare OTHER.def]")
     write_outputs(level, def_path, os.environ.get("OUT_DIR", f"build/views_work/{level}"))
 
 
