@@ -18,6 +18,16 @@ EQUIV_CLOCKS_inari_trg     := clk_core clk_cfg
 EQUIV_LIBS_inari_trg       := $(EQUIV_CELLS_LIB) $(EQUIV_SRAM_LIB)
 EQUIV_BOXES_inari_trg      := trg_tile
 
+# The release 1.1 ECO top: the patched RTL against the ECO's databases
+EQUIV_TOP_inari_trg_eco    := inari_trg
+EQUIV_CLOCKS_inari_trg_eco := $(EQUIV_CLOCKS_inari_trg)
+EQUIV_LIBS_inari_trg_eco   := $(EQUIV_LIBS_inari_trg)
+EQUIV_BOXES_inari_trg_eco  := $(EQUIV_BOXES_inari_trg)
+EQUIV_DB_route             := 7_2_route.odb
+EQUIV_CONSTANTS_route      := scan_en=0 test_mode=0
+EQUIV_REMOVE_route         := scan_out
+equiv_top = $(or $(EQUIV_TOP_$(1)),$(1))
+
 # Per stage. test_mode is held low at every stage, because the reset
 # synchronizer's bypass is a gate-built mux whose output may pulse when
 # test_mode and the synchronizer flop switch together (see the run record).
@@ -44,7 +54,7 @@ define equiv_hints
 	    || [ tools/eqcheck/synth_hints.tcl -nt $(EQUIV_BUILD)/$(1)-hints/hints.lec ]; then \
 	  rm -rf $(EQUIV_BUILD)/$(1)-hints $(EQUIV_BUILD)/$(1)-hints-synth && \
 	  mkdir -p $(EQUIV_BUILD)/$(1)-hints $(EQUIV_BUILD)/$(1)-hints-synth && \
-	  TMPDIR=/tmp LEVEL=$(1) BUILD_DIR=$(EQUIV_BUILD)/$(1)-hints-synth THREADS=$(EQUIV_THREADS) \
+	  TMPDIR=/tmp LEVEL=$(call equiv_top,$(1)) BUILD_DIR=$(EQUIV_BUILD)/$(1)-hints-synth THREADS=$(EQUIV_THREADS) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(call synth_env,$(1)) EQUIV_HINTS=$(EQUIV_BUILD)/$(1)-hints \
 	    $(SYNTH_TOOL) tools/eqcheck/synth_hints.tcl > $(EQUIV_BUILD)/$(1)-hints-synth/1_synth.log 2>&1 \
 	    || { tail -n 40 $(EQUIV_BUILD)/$(1)-hints-synth/1_synth.log; exit 1; }; \
@@ -76,14 +86,14 @@ $(call equiv_hints,$(1))
 	    $(PNR_TOOL) -no_init -no_splash -exit tools/eqcheck/write_netlist.tcl \
 	    > $(EQUIV_BUILD)/$(1)-$(2)$(3)/netlist.log 2>&1 \
 	    || { tail -n 20 $(EQUIV_BUILD)/$(1)-$(2)$(3)/netlist.log; exit 1; })
-	TMPDIR=/tmp $(SYNTH_TOOL) ref --top $(1) \
+	TMPDIR=/tmp $(SYNTH_TOOL) ref --top $(call equiv_top,$(1)) \
 	  $(foreach lib,$(EQUIV_LIBS_$(1)),--lib $(EQUIV_BUILD)/$(1)-$(2)$(3)/in/$(lib)) \
 	  $(foreach box,$(EQUIV_BOXES_$(1)),--blackbox $(box)) \
 	  $(foreach port,$(EQUIV_REMOVE_$(2)),--remove-port $(port)) \
 	  --findings $(EQUIV_BUILD)/$(1)-$(2)$(3)/in/ref.findings -o $(EQUIV_BUILD)/$(1)-$(2)$(3)/in/ref.v \
 	  $(RTL_$(1)) > $(EQUIV_BUILD)/$(1)-$(2)$(3)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQUIV_BUILD)/$(1)-$(2)$(3)/ref.log; exit 1; }
-	TOP=$(1) LIBS="$(EQUIV_LIBS_$(1))" CLOCKS="$(EQUIV_CLOCKS_$(1))" \
+	TOP=$(call equiv_top,$(1)) LIBS="$(EQUIV_LIBS_$(1))" CLOCKS="$(EQUIV_CLOCKS_$(1))" \
 	  CONSTANTS="$(if $(3),$(filter-out test_mode=0,$(EQUIV_CONSTANTS_$(2))),$(EQUIV_CONSTANTS_$(2)))" \
 	  CONTROL_RULE=$(if $(3),off,on) HINTS=in/hints \
 	  THREADS=$(EQUIV_THREADS) WALL_S=$(EQUIV_WALL_S) \
@@ -99,6 +109,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(EQUIV_STAGES),$(eval $(call equiv_ru
 # The same with test_mode free and the control rule off, which proves the
 # reset bypass as logic and leaves its pulses unchecked
 $(foreach level,$(LEVELS),$(foreach stage,$(EQUIV_STAGES),$(eval $(call equiv_rule,$(level),$(stage),-test_mode))))
+
+$(foreach stage,synth route final,$(eval $(call equiv_rule,inari_trg_eco,$(stage),)))
 
 equiv-synth: $(foreach level,$(LEVELS),equiv-$(level)-synth equiv-$(level)-synth-test_mode)
 equiv-final: $(foreach level,$(LEVELS),equiv-$(level)-final equiv-$(level)-final-test_mode)
