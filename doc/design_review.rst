@@ -2,6 +2,9 @@
 Inari-TRG design review
 =============================
 
+Release 1.0
+===========
+
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported only faults they could show with
 a worked case. A second reading of the plan and the requirements found four
@@ -142,3 +145,294 @@ and the 3,072 readout words, the latency budget, one SRAM access in four
 cycles, the pin counts against the edges, and the IR and layer split. The
 absence of overflow oscillation at zero input over every stable pair is now
 a model test (``test_no_overflow_limit_cycle``).
+
+Release 1.1
+===========
+
+Release 1.1 (``HIT_TIME`` and ``HIT_CHANNELS``, an ECO on the routed 1.0 top)
+was reviewed on the requirements, the plan and the change only, that is the
+RTL patch and the new text of the specification and the interface. Each case
+was worked through the patched RTL, in part with simulations of the changed
+modules on their own, which are not project runs. The review found no defect
+in the RTL and one in the interface description (R11-4, now fixed), and it
+left seven questions. Notes are cases that were checked and need no change.
+
+The status check that every bench run makes (``read_status``) reads, in 1.1,
+``EVENTS``, ``HIT_TIME``, ``HIT_CHANNELS`` and ``EVENTS`` again, and the
+bench model compares each set whose two ``EVENTS`` values agree with its own
+record of accepted hits. The table calls this the hit-set check. Sign-off
+checks are those of ``signoff/inari_trg_eco.toml``, and the ``eco_`` steps
+are those of the sign-off list in ``scripts/checks.sh``. Where nothing covers
+a case, the row says open and why. The release run records whether each check
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 36 8 34
+
+   * - ID
+     - Case
+     - Finding
+     - Severity
+     - Covered by
+   * - R11-1
+     - Hit during post-trigger or readout
+     - Refused, because the ring is in neither fill nor ready. With
+       ``TRIG_EN`` on, ``LOST_HITS`` counts it, and ``EVENTS``,
+       ``trig_out``, ``HIT_TIME`` and ``HIT_CHANNELS`` keep the event that
+       is being read out, as specified.
+     - note
+     - Bench ``hit_time`` (refused hits in readout, hit set and
+       ``LOST_HITS`` read in post-trigger and readout). Hit-set check of
+       ``workload`` and ``backpressure``. In ``hit_time`` a hit falls in
+       post-trigger only where a pattern's vote rises twice.
+   * - R11-2
+     - Refused hit, ring not ready or ``TRIG_EN`` off
+     - Ring not ready as in R11-1. With ``TRIG_EN`` off no register changes,
+       ``LOST_HITS`` included, as specified.
+     - note
+     - Bench ``hit_time`` (refused hits in fill after re-arms with a small
+       ``PTC``, a hit with ``TRIG_EN`` off). Hit-set check of
+       ``fill_rearm`` (hits on both sides of the acceptance boundary).
+   * - R11-3
+     - Snapshot one edge before, at and after the accepting edge
+     - ``EVENTS``, ``HIT_TIME`` and ``HIT_CHANNELS`` load at *t_trig*. A
+       snapshot up to *t_trig* holds the previous hit and one after it the
+       new hit, never a mix. Each read returns one register, so the pairing
+       inside a snapshot cannot be seen at the ports.
+     - note
+     - Race reads of bench ``hit_time``: a read of ``HIT_TIME``, ``EVENTS``
+       or ``HIT_CHANNELS`` with the accepting edge moved one ``clk_core``
+       cycle further through the snapshot handshake at every hit. Each
+       returns the old or the new value, and both must occur. Open: no
+       assertion on ``u_core_ctrl``'s snapshot registers checks the pairing
+       itself.
+   * - R11-4
+     - Read sequence ``EVENTS``, ``HIT_TIME``, ``HIT_CHANNELS``, ``EVENTS``
+     - The interface said that ``EVENTS`` cannot come round to the same value
+       within one sequence, which holds only for a bounded sequence, and it
+       required no core reset between the reads, which software cannot
+       check. The review took 4,096 cycles between accepted hits. That holds
+       for an unchanged ``PTC``, but a commit during a readout that raises
+       ``PTC`` from 0 to 1,023 brings it down to 3,073 cycles. The interface
+       now asks for no commit between the reads and for all four to finish
+       within 1.3 s (65,535 x 3,073 cycles is 1.34 s), and it discards a set
+       with ``HIT_CHANNELS = 0`` or ``EVENTS = 0``. The ``EVENTS`` rule
+       covers a core reset between the third and fourth read once
+       ``EVENTS`` has wrapped to 0.
+     - document defect
+     - Hit-set check of every bench run. Bench ``hit_time`` repeats a
+       sequence once when ``EVENTS`` changed. Open: no run places a hit
+       between two reads of one sequence on purpose, the bench judges a set
+       by its own count of core resets rather than by the software rule, and
+       the time bound is derived, not simulated.
+   * - R11-5
+     - ``EVENTS`` and ``HIT_TIME`` read as separate requests
+     - Question whether reads of ``HIT_TIME`` and ``HIT_CHANNELS`` could
+       return the held snapshot, so that one snapshot serves software. 1.1
+       keeps one snapshot per read, as in 1.0, and the interface gives the
+       four-read sequence.
+     - question
+     - Race reads of bench ``hit_time`` and the hit-set check, for the
+       behaviour as documented. Open: design decision.
+   * - R11-6
+     - ``rst_core_n`` alone, outside a read
+     - The count, ``low_carry``, ``voters``, the hit registers, ``EVENTS``,
+       ``LOST_HITS`` and the snapshot clear asynchronously, and the first
+       edge out of reset loads N = 1. No new pipeline has to be cleared, so
+       the minimum reset length stands.
+     - note
+     - Bench ``hit_time`` (core resets of 40 and 4 cycles, ``HIT_CHANNELS``
+       read in the first ``clk_cfg`` cycle after the short one, every later
+       ``HIT_TIME`` compared with the count from the release). Hit-set check
+       of ``resets``.
+   * - R11-7
+     - ``rst_core_n`` during a status read
+     - Three outcomes, depending on timing. The read waits and returns a new
+       snapshot. Or ``cfg_ack`` follows one or two ``clk_cfg`` edges after
+       the reset asserts, with data from the cleared snapshot. Or a reset at
+       the capture edge returns a torn value, which may be metastable and is
+       now 32 bits wide at ``HIT_TIME``. The last two complete a transfer
+       while the core is in reset. 1.0 behaves the same and the interface
+       lists the case as order free. The requirements forbid a transfer
+       while the logic behind the port is in reset, and the question is
+       whether that applies to its completion.
+     - question
+     - Bench ``hit_time`` for the first outcome (a ``HIT_TIME`` read issued
+       during a core reset returns 0). Open: no run asserts the core reset
+       in each cycle of the status handshake, and no reset-domain crossing
+       check covers the asynchronous clear from the snapshot to
+       ``cfg_rdata``.
+   * - R11-8
+     - ``rst_cfg_n`` alone, in and outside a read
+     - Core registers keep their values. A cut read gets no ``cfg_ack``,
+       the core drops its acknowledge long before a new request can come,
+       and the next read takes a new snapshot, as specified.
+     - note
+     - Bench ``hit_time`` (a ``HIT_TIME`` read in the first cycle after a
+       ``clk_cfg`` reset, and resets that cut a ``HIT_TIME`` read 2, 12, 22
+       and 32 ``clk_core`` cycles after its start). Bench
+       ``handshake_resets``.
+   * - R11-9
+     - Snapshot gate and resets in test mode
+     - The snapshot gate takes ``scan_en`` as test enable and its capture
+       enable comes from scan flops. The count and hit registers use enable
+       muxes on the ungated clock, and ``test_mode`` bypasses the core reset
+       synchronizer. Nothing is left untestable.
+     - note
+     - ``eco_scan_database`` and ``eco_scan_shift`` (every chain, every
+       sequential cell counted). Sign-off ``structure``. Open: the project
+       runs no ATPG, so the fault coverage of the new logic is not measured.
+   * - R11-10
+     - Count after a scan shift
+     - A shift can leave ``low_carry`` out of step with ``cycle_low``, and
+       the count then keeps an offset until a core reset. The specification
+       now says that a core reset after scan puts the count right and must
+       follow every return from test mode.
+     - note
+     - ``eco_xcheck_netlist`` (four-state start of the ECO netlist with the
+       1.0 bench, which does not read the hit registers). Open: no run loads
+       the chains and then checks N = 1 after a core reset.
+   * - R11-11
+     - Scan chains of the ECO
+     - 109 new flops on ``clk_core``, 36 of them behind the snapshot gate.
+       Chain lengths change, a ``clk_core`` flop in a ``clk_cfg`` segment
+       needs a lockup latch, and shift hold between the gated and ungated
+       branches must be met.
+     - note
+     - ``eco_scan_database`` (chains and lockup latches on the ECO
+       database), ``eco_scan_shift``. Sign-off ``slack`` in the shift mode.
+   * - R11-12
+     - Load on the snapshot gate
+     - The gate drives 71 sinks instead of 35, so the tree under it grows
+       and the insertion delay of the 35 existing flops moves. Hold from
+       ``hit_time`` (ungated) to ``snapshot_hit_time`` (gated, later) needs
+       checking.
+     - note
+     - ``eco_views`` (clock insertion). Sign-off ``clocks``, ``slack`` and
+       ``electrical`` in both modes.
+   * - R11-13
+     - Split carry and wrap
+     - The count steps by one at every edge, across 0x0000FFFF to
+       0x00010000 and 0xFFFFFFFF to 0, and loads 1 after reset, checked
+       edge by edge on the module alone. A top-level bench reaches only the
+       low bits, which limits coverage and mutants on the upper half and
+       the carry.
+     - note
+     - Bench ``hit_time`` (accepted hits whose vote rises at counts
+       0x0000FFFF and 0x00010000). Sign-off ``coverage`` and ``mutants``.
+       Open: no run goes beyond 0x0001xxxx or through the wrap (no preloaded
+       count and no formal property on the counter).
+   * - R11-14
+     - Offset from the sample pins
+     - ``HIT_TIME = N(t0) + 23 + 3*SECTIONS + ALIGN_c + DELAY_c`` agrees
+       with the pipeline figures, the worked example and the RTL, and the
+       tagged pair sees the old ``ALIGN_c`` and the new ``DELAY_c`` as
+       specified.
+     - note
+     - Bench ``hit_time`` (``ALIGN_c`` 0 to 3 and ``DELAY_c`` 0 to 31 at
+       random in every pattern, ``HIT_TIME`` compared with the formula for
+       the triggering channel, ``trig_out`` one edge after the vote). A
+       hit on the tagged pair of a commit is not placed on purpose.
+   * - R11-15
+     - Offset in the trigger latency case
+     - Question about the triggering pair being ``SECTIONS + 3`` pairs after
+       the impulse, about the plan's 41 cycles at ``SECTIONS = 3`` against
+       39 in the specification, and about which pair a ``trig_local``
+       belongs to. The specification answers all three. ``trig_local`` of
+       pair *k* compares the boxcar sums of samples 2k and 2k + 1 (Boxcar
+       and compare), and the trigger latency is ``24 + 4*SECTIONS + 3``,
+       that is 31, 35 and 39 cycles.
+     - question
+     - Bench ``latency`` (``FIGURE trigger_latency``, with the hit-set check
+       after each impulse). Model test ``test_trigger_latency`` at
+       ``SECTIONS`` 1, 2 and 3. ``eco_netlist_latency``.
+   * - R11-16
+     - ``STATUS`` leaving ready at the accepting edge
+     - Question whether a hit accepted with ``PTC > 0`` soon after a re-arm
+       could be accepted in fill. The states are defined by acceptance
+       (ready means that a hit now would be accepted), so every accepted
+       hit leaves ready and the sentence stands.
+     - question
+     - Bench ``hit_time`` (``STATUS`` read in fill, in ready two cycles
+       after the ring is due to become ready, ``1,023 - PTC`` cycles from
+       each re-arm with ``PTC`` between 0 and 1,023, and in post-trigger
+       after the hit). Bench ``fill_rearm``. Open: no ``STATUS`` read
+       races the accepting edge.
+   * - R11-17
+     - ``HIT_CHANNELS`` against the channels that voted
+     - ``HIT_CHANNELS`` lists every enabled channel stretched high at
+       *t_v*, which can be more than ``VOTE_K`` and can include pulses up to
+       ``WINDOW - 1`` cycles old, also from an earlier refused hit. The body
+       of the specification said so, and its section opening now says the
+       same.
+     - note
+     - Bench ``hit_time`` (``WINDOW`` 1 to 16 and ``VOTE_K`` 1 to 4 at
+       random, voters up to ``WINDOW - 1`` cycles ahead of the rise, other
+       channels quiet, masked off, or enabled and one to three cycles
+       late). Hit-set check of ``workload``. A pulse left by a refused hit
+       is not placed on purpose.
+   * - R11-18
+     - Widths, reset values and decode
+     - 32 and 4 bits with zero extension, reset to 0, no overlap with other
+       addresses. Writes are acknowledged and ignored, and reads wait behind
+       a commit like the other status registers. No port changes.
+     - note
+     - Bench ``registers`` (reset values, 0x0009 to 0x000F unmapped,
+       aliases with high address bits, writes to both registers). Bench
+       ``hit_time`` (aliases and writes with a hit held, a read right behind
+       each commit). ``eco_equivalence``, sign-off ``equiv`` and ``rtl``.
+       ``eco_pin_table``, sign-off ``frozen``.
+   * - R11-19
+     - Crossing of the snapshot bus
+     - The handshake qualifies the 36 new bits as it does the 1.0 snapshot,
+       and ``cfg_rdata[31:24]`` has a ``clk_core`` source for the first
+       time. The crossing and its delay bound name the registers by pattern
+       (``u_core_ctrl.snapshot_*`` and ``u_regs/cfg_rdata*``), so the new
+       bits fall under both.
+     - note
+     - Sign-off ``crossings`` and ``slack``. ``eco_flat_timing``.
+   * - R11-20
+     - Use of ``HIT_TIME``
+     - The count wraps every 28.6 s and cannot be read live, so software
+       can neither tell the age of a hit nor resolve wraps between hits more
+       than 28.6 s apart. Times of two chips compare only when the chips
+       share the release of the core reset, and then within a cycle of the
+       synchronizer. Question what ``HIT_TIME`` is meant for.
+     - question
+     - Open: the requirements do not say what ``HIT_TIME`` is for.
+   * - R11-21
+     - Release detection
+     - ``ID`` is unchanged, so software tells 1.1 from 1.0 only after the
+       first accepted hit, by ``HIT_CHANNELS``, as the interface states. A
+       release field in ``ID`` would cost only tie cells.
+     - question
+     - Bench ``registers`` (``ID`` value). Open: design decision on ``ID``.
+   * - R11-22
+     - Reference model and bench
+     - The reference model in ``model/`` does not implement N(t),
+       ``HIT_TIME`` or ``HIT_CHANNELS``, and the specification now says so.
+       The bench carries both registers in its own cycle model and checks
+       them against its record of accepted hits.
+     - question
+     - Hit-set check of every bench run, bench ``hit_time``. Open: the
+       model and its tests for the new formulas.
+   * - R11-23
+     - Plan against the change
+     - The plan describes neither the count nor the hit registers. These
+       load once per event but sit on the ungated clock behind enable
+       muxes, where the plan gates registers that load rarely. The power
+       cost is expected to be small. This record carries the change.
+     - note
+     - Sign-off ``power``. Open: the plan itself.
+   * - R11-24
+     - ECO placement
+     - About 109 flops and a few hundred gates go into the east band and
+       the register block, and must stay within the top's utilization and
+       clear of the northeast keep-out. ``accept`` drives 36 more enables,
+       and the core reset drives 109 more flops, which adds recovery and
+       removal paths.
+     - note
+     - ``eco_floorplan`` (utilization and keep-out on the ECO DEF).
+       Sign-off ``frozen``, ``drc``, ``lvs``, ``slack`` and ``electrical``.
+       ``eco_strict_antenna``.

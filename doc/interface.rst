@@ -221,13 +221,41 @@ registers unchanged.
 One snapshot is coherent, with ``EVENTS`` counting exactly the hit whose time
 and channels it holds, but each read takes a snapshot of its own. To read a
 coherent set, software reads ``EVENTS``, ``HIT_TIME``, ``HIT_CHANNELS`` and
-``EVENTS`` again, and uses the time and channels only when the two ``EVENTS``
-values are equal. Otherwise a hit was accepted between the reads, and the
-sequence is repeated. Accepted hits are more than 3,072 cycles apart, because
-the ring accepts no hit until the previous event is read out, so ``EVENTS``
-cannot come round to the same value within one sequence. The sequence also
-needs no core reset between its first and last read, since that clears all
-three.
+``EVENTS`` again, with no commit written between the first and the last read.
+It uses the set only when all of these hold:
+
+* the two ``EVENTS`` values are equal,
+* ``EVENTS`` and ``HIT_CHANNELS`` are not 0,
+* the four reads finished within 1.3 s of the first one.
+
+When the two ``EVENTS`` values differ, a hit was accepted between the reads,
+and the sequence is repeated. ``HIT_CHANNELS = 0`` means that no hit has been
+accepted since the core reset, so there is nothing to read yet.
+
+Equal ``EVENTS`` values prove that no hit came between the reads only while
+``EVENTS`` cannot come round to the same value, which takes 65,536 accepted
+hits. The ring accepts no hit until the previous event is read out, which
+bounds the rate. After a hit at ``t_trig`` with post-trigger count ``PTC``, the
+first word is offered after edge ``t_trig + PTC`` at the earliest, the 3,072
+words take at least 3,072 edges, and the ring is written again from the cycle
+after the last word. The next hit, with post-trigger count ``PTC'``, is
+accepted no earlier than ``1,023 - PTC'`` cycles after that (specification,
+Ring buffers). Two accepted hits are therefore at least
+``PTC + 3,073 + 1,023 - PTC'`` cycles apart. That is 4,096 cycles while
+``PTC`` stays the same, and 3,073 cycles when a commit during the readout
+raises ``PTC`` from 0 to 1,023. Backpressure on ``rd_ready`` only lengthens
+it. The 65,536 hits then span at least 65,535 x 3,073 = 201,389,055 cycles,
+1.34 s at 150 MHz. A driver that can be preempted for longer than 1.3 s
+between its first and last read times the sequence and repeats it when the
+limit is passed.
+
+Software cannot see a core reset, and the checks above make that unnecessary.
+A core reset turns the trigger off until the next commit, and no commit is
+written during the sequence, so after a reset ``EVENTS`` stays 0 and the last
+read differs from the first unless the first also read 0. ``EVENTS`` also
+reads 0 after 65,536 hits, and a reset between the third and fourth read
+would then go unseen, which is why a set with ``EVENTS = 0`` is discarded.
+The next hit gives a usable set.
 
 Release 1.0 lacks ``HIT_TIME`` and ``HIT_CHANNELS``. There 0x0007 and 0x0008
 are unmapped and read 0 at once, also while a commit is in flight or the core

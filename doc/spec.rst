@@ -22,8 +22,10 @@ Release 1.0 (tag ``v1.0``) lacks them and is otherwise the same. The change
 is made as a functional ECO on the routed 1.0 top, so ``rtl/`` stays at 1.0
 and the RTL of 1.1 is ``rtl/`` with ``eco/release_1_1.patch`` applied.
 
-The reference model in ``model/`` implements every formula below bit for bit.
-Where this document and the model disagree, the document is corrected first.
+The reference model in ``model/`` implements every formula below bit for bit,
+except the cycle count and the hit registers of release 1.1, which only the
+testbench models. Where this document and the model disagree, the document is
+corrected first.
 
 Notation
 ========
@@ -280,8 +282,9 @@ Hit time and channels
 =====================
 
 The coincidence keeps, for software, the time of the last accepted hit in
-``HIT_TIME`` and the channels that voted for it in ``HIT_CHANNELS``. Both are
-new in release 1.1 and are read through the status snapshot (Status).
+``HIT_TIME`` and, in ``HIT_CHANNELS``, the enabled channels that were
+stretched high when its vote rose. Both are new in release 1.1 and are read
+through the status snapshot (Status).
 
 Cycle count
 -----------
@@ -296,8 +299,15 @@ so ``N(t) = (t - t1 + 1) mod 2^32``. The count steps at every edge, whatever
 the settings, the ring and the register port do, and wraps to 0 once every
 2^32 cycles (28.6 s). Only a core reset clears it, and it cannot be read by
 itself. It is built from two 16-bit halves with the carry into the upper half
-registered one edge ahead. That is not visible at the register level, but it
-makes the step from 0x0000FFFF to 0x00010000 the one to test.
+registered one edge ahead. From a core reset on that is not visible at the
+register level, but it makes the step from 0x0000FFFF to 0x00010000 the one to
+test.
+
+A scan shift leaves both halves and the registered carry arbitrary. A carry
+that disagrees with the lower half adds 0x10001 in one step or drops the carry
+into the upper half, and the count keeps that offset. A core reset after scan
+puts the count right, so every return from test mode to functional operation
+must include one.
 
 Hit registers
 -------------
@@ -680,11 +690,12 @@ Reference model
 ===============
 
 ``model/trg_model.py`` implements every formula of this document bit for
-bit, the tile at its ports cycle by cycle and the top at the cycle level from
-the release of the core reset. The register port is not modelled; a commit
-is given to the model as its set and its apply edge. ``model/gen_vectors.py``
-writes the vector files in ``tests/cases``. Each file says in its header how
-it was generated and what each field means.
+bit but those of Hit time and channels, the tile at its ports cycle by cycle
+and the top at the cycle level from the release of the core reset. The
+register port is not modelled; a commit is given to the model as its set and
+its apply edge. ``model/gen_vectors.py`` writes the vector files in
+``tests/cases``. Each file says in its header how it was generated and what
+each field means.
 
 ============================  ===============================================
 File                          Contents
