@@ -276,3 +276,106 @@ handoff: trg_tile-final inari_trg-final trg_tile-abstract inari_trg-abstract
 	BUILD=$(BUILD) bash scripts/handoff.sh
 
 .PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check mutant-equiv check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density fill-trial
+
+# Release 1.1: the patch applied to copies of rtl/ and tb/, synthesis of the
+# patched top, and the functional ECO on the released top's routed database.
+# The flow's final stage and GDS merge then run on the ECO's folder.
+ECO_PATCH := eco/release_1_1.patch
+ECO_SRC   := $(BUILD)/eco/src
+ECO       := inari_trg_eco
+ECO_DIR   := $(BUILD)/$(ECO)
+ECO_START := $(BUILD)/inari_trg/6_final.odb
+
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(RTL_inari_trg) $(wildcard tb/*)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+eco-src: $(ECO_SRC)/.patched
+
+RTL_$(ECO)            := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_inari_trg))
+SYNTH_RESETS_$(ECO)     := $(SYNTH_RESETS_inari_trg)
+SYNTH_BLACKBOXES_$(ECO) := $(SYNTH_BLACKBOXES_inari_trg)
+VIEWS_$(ECO)            := $(VIEWS_inari_trg)
+LEF_FILES_$(ECO)        := $(LEF_FILES_inari_trg)
+GDS_FILES_$(ECO)        := $(GDS_FILES_inari_trg)
+$(RTL_$(ECO)): $(ECO_SRC)/.patched
+
+# Content stamps, as for the levels
+eco_synth_inputs  = $(RTL_$(ECO)) $(SYNTH_SCRIPT) $(wildcard constraints/inari_trg/*.sdc) $(VIEWS_inari_trg)
+eco_stage_inputs  = flow/common.tcl tools/router_steps.tcl flow/scripts/report.tcl flow/inari_trg/config.tcl flow/eco/common.tcl \
+                    $(wildcard constraints/inari_trg/*.sdc) $(VIEWS_inari_trg) $(hook_sources)
+eco_patch_inputs  = $(eco_stage_inputs) flow/eco/patch.tcl scripts/eco_patch.py eco/exact_cones.txt
+eco_route_inputs  = $(eco_stage_inputs) flow/eco/route.tcl
+eco_repair_inputs = $(eco_stage_inputs) flow/eco/repair.tcl
+eco_finish_inputs = $(eco_stage_inputs) flow/scripts/finish.tcl $(wildcard flow/inari_trg/finish_*.tcl) \
+                    scripts/loop_report.tcl scripts/clock_report.tcl
+define eco_stamp
+$(ECO_DIR)/.$(1).sha: FORCE | $(ECO_SRC)/.patched $(VIEWS_inari_trg)
+	@mkdir -p $$(@D)
+	@sha256sum $$(eco_$(1)_inputs) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach stage,synth patch route repair finish,$(eval $(call eco_stamp,$(stage))))
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/.synth.sha
+	$(call synth_run_as,$(ECO),inari_trg)
+
+# Gates, registers and reconnected pins of the patch
+$(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/1_synth.v $(BUILD)/inari_trg/1_synth.v scripts/eco_patch.py eco/exact_cones.txt
+	python3 scripts/eco_patch.py $(BUILD)/inari_trg/1_synth.v $(ECO_DIR)/1_synth.v $@ eco/exact_cones.txt \
+	  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(BUILD)/trg_tile/trg_tile.lef > $(ECO_DIR)/eco_patch.log
+
+$(ECO_DIR)/7_1_patch.odb: private PNR_ENV = ECO_START=$(ECO_START) ECO_START_GUIDES=$(BUILD)/inari_trg/5_1_groute.guide
+$(ECO_DIR)/7_1_patch.odb: $(ECO_DIR)/eco_patch.tcl $(ECO_START) $(ECO_DIR)/.patch.sha
+	$(call pnr_run_as,$(ECO),flow/eco/patch.tcl,7_1_patch,inari_trg)
+$(ECO_DIR)/7_2_route.odb: $(ECO_DIR)/7_1_patch.odb $(ECO_DIR)/.route.sha
+	$(call pnr_run_as,$(ECO),flow/eco/route.tcl,7_2_route,inari_trg)
+$(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/7_2_route.odb $(ECO_DIR)/.repair.sha
+	$(call pnr_run_as,$(ECO),flow/eco/repair.tcl,7_3_repair,inari_trg)
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_3_eco.odb $(ECO_DIR)/.finish.sha
+	$(call pnr_run_as,$(ECO),flow/scripts/finish.tcl,6_final,inari_trg)
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb scripts/gds_merge.py $(filter $(BUILD)/%,$(GDS_FILES_$(ECO)))
+	$(call gds_merge,$(ECO))
+
+$(ECO)-synth: $(ECO_DIR)/1_synth.v
+$(ECO)-patch: $(ECO_DIR)/7_1_patch.odb
+$(ECO)-route: $(ECO_DIR)/7_2_route.odb
+$(ECO)-repair: $(ECO_DIR)/5_3_eco.odb
+$(ECO)-final: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
+.PHONY: eco-src $(ECO)-synth $(ECO)-patch $(ECO)-route $(ECO)-repair $(ECO)-final
+
+# The ECO top's views, from the same script as the release's
+ECO_VIEWS := $(ECO_DIR)/inari_trg.lef $(foreach c,slow typ fast,$(ECO_DIR)/inari_trg_$(c).lib)
+$(ECO_DIR)/inari_trg.lef $(ECO_DIR)/inari_trg_slow.lib &: $(ECO_DIR)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,$(ECO),flow/scripts/abstract.tcl,abstract_slow,inari_trg)
+$(ECO_DIR)/inari_trg_typ.lib: $(ECO_DIR)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,$(ECO),flow/scripts/abstract.tcl,abstract_typ,inari_trg)
+$(ECO_DIR)/inari_trg_fast.lib: $(ECO_DIR)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,$(ECO),flow/scripts/abstract.tcl,abstract_fast,inari_trg)
+$(ECO_DIR)/inari_trg_slow.lib $(ECO_DIR)/inari_trg.lef: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=slow
+$(ECO_DIR)/inari_trg_typ.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=typ
+$(ECO_DIR)/inari_trg_fast.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=fast
+$(ECO)-abstract: $(ECO_VIEWS)
+
+# The flow's rules on the ECO's final layout, in each mode
+$(ECO_DIR)/6_final.gate.func.txt $(ECO_DIR)/6_final.gate.shift.txt &: $(ECO_DIR)/6_final.odb $(call gate_inputs,inari_trg)
+	GATE_MODE=func $(call pnr_run_as,$(ECO),flow/scripts/gate.tcl,6_final.gate.func,inari_trg)
+	GATE_MODE=shift $(call pnr_run_as,$(ECO),flow/scripts/gate.tcl,6_final.gate.shift,inari_trg)
+
+flow-gate-eco: $(ECO_DIR)/6_final.gate.func.txt
+	python3 scripts/flow_gate.py $(ECO)
+.PHONY: flow-gate-eco
+
+# Project checks on the ECO top, with the released tiles
+ECO_CHECKS    ?= $(BUILD)/checks/eco
+VIEWS_OUT_ECO ?= $(BUILD)/views_eco
+$(ECO)-scan-check: $(ECO)-final
+	PNR_TOOL=$(PNR_TOOL) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP_BUILD=$(ECO_DIR) \
+	  SCAN_BUILD=$(ECO_CHECKS)/scan bash tests/scan/database.sh inari_trg
+$(ECO)-views: $(ECO)-final $(ECO)-abstract
+	PNR_TOOL=$(PNR_TOOL) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP_BUILD=$(ECO_DIR) \
+	  VIEWS_OUT=$(VIEWS_OUT_ECO) bash scripts/clock_insertion.sh inari_trg
+	LEVEL=inari_trg TOP_BUILD=$(ECO_DIR) OUT_DIR=$(VIEWS_OUT_ECO)/inari_trg python3 scripts/pin_table.py
+.PHONY: $(ECO)-abstract $(ECO)-scan-check $(ECO)-views

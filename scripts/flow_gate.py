@@ -58,7 +58,9 @@ def check(level, build, pending):
         elif checks[name] != 0:
             misses.append(f"{name} {checks[name]:.0f}")
 
-    allow = allowed(Path("flow") / level / "gate_allow.txt")
+    # The ECO top keeps the released top's list
+    design = {"inari_trg_eco": "inari_trg"}.get(level, level)
+    allow = allowed(Path("flow") / design / "gate_allow.txt")
     for mode in ("func", "shift"):
         gate = counts(folder / f"6_final.gate.{mode}.txt")
         for name in ("sdc_unmatched", "placement_faults", "unconnected_supply_pins", "unrouted_nets"):

@@ -1,0 +1,45 @@
+# Functional ECO, second stage: fill, detailed routing of the nets that the
+# patch touched, and antenna repair. Released cells keep their place.
+
+source flow/common.tcl
+source flow/scripts/report.tcl
+source flow/eco/common.tcl
+set corners {slow fast}
+read_views
+read_db $build_dir/7_1_patch.odb
+set clock_tree_built 1
+read_sdc $sdc_file
+set_platform_dont_use
+set_wire_values
+set_layers
+set_propagated_clock [all_clocks]
+read_guides $build_dir/7_1_patch.guide
+
+set block [ord::get_db_block]
+open_figures 7_2_route "eco route"
+read_released
+
+route 7_2_route first
+
+# Antenna repair: diodes on the nets that break the rule, then those nets
+# again
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $build_dir/7_2_route.antenna$round.rpt]
+  count antenna_violations_$round $violations
+  if {$violations == 0} break
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set ids_before [lmap inst [$block getInsts] { $inst getId }]
+  repair_antennas $antenna_diode
+  rename_reused $ids_before
+  legalize_new
+  count antenna_nets_rerouted_$round [unwire_changed $before]
+  global_route -end_incremental -congestion_report_file $build_dir/7_2_route.congestion.rpt
+  route 7_2_route antenna$round
+}
+
+close $figures
+
+report_stage 7_2_route
+save_stage 7_2_route
