@@ -773,6 +773,16 @@ Bench run               Covers
                         channel a burst from the first cycle after it, with
                         the threshold at the tagged pair's boxcar sum. Words
                         before the first pair after reset must count as zero
+``hit_time`` (1.1)      Accepted hits over random VOTE_K, WINDOW, CH_MASK,
+                        ALIGN_c and DELAY_c, each with HIT_TIME equal to the
+                        count at the triggering pair's capture plus
+                        23 + 3*SECTIONS + ALIGN_c + DELAY_c and HIT_CHANNELS
+                        equal to the enabled channels stretched high when
+                        the vote rose. Refused hits and a hit with TRIG_EN
+                        off leave both unchanged. Reads in each ring state
+                        and racing a hit, each reset alone, hits at counts
+                        0xFFFF and 0x10000, and a WINDOW change that acts
+                        only from the coincidence load
 ======================  =====================================================
 
 The project's own scripts cover what the bench does not: a shift simulation

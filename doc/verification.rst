@@ -303,6 +303,42 @@ the top except Metal2 (34.96%), at a cost of at most 0.156 ns of setup slack
 with the fill counted as ground. The trial is not part of ``make signoff``,
 since the top takes about 30 minutes.
 
+Release 1.1 ECO top
+===================
+
+The top of release 1.1 is the released top with the functional ECO
+(``build/inari_trg_eco``). The same checks run on it with the released
+tiles, through ``TOP_BUILD``, and ``make signoff`` lists them as the
+``eco_*`` steps: four-state start on its netlist, the scan check of its
+database and the shift simulation through every chain, flat timing, clock
+insertion, trigger latency, floorplan and keep-out on its DEF, LEF and GDS,
+and strict antennas. The four-state and latency runs use the release 1.0
+testbench, since the ports are the same. That testbench never reads the two
+new registers, so their values after reset are checked by the 1.1 bench on
+the patched RTL only.
+
+The ECO keeps the pins. ``pin_table.py --compare`` builds the pin tables of
+the released and the ECO top's final DEFs and fails on any difference but
+the header line, and ``tests/pins/run.sh`` shows it failing on a copy of a
+DEF with ``trig_out`` moved by 5 um. The ECO's netlist is proved equal to
+the patched RTL by the equivalence checker (``eco_equivalence``), besides
+the sign-off command's own equiv and rtl checks.
+
+The floorplan check reads the ECO's DEF with the released floorplan's DEF
+for the utilization target, since the ECO has no floorplan stage of its own.
+
+The 1.1 bench reads HIT_TIME and HIT_CHANNELS wherever a run reads the
+status registers, and checks each coherent set against its own model of the
+accepted hits. Survivor 110 of the 1.1 draw (the coincidence's WINDOW load
+condition inverted, 1.0 logic) is caught by ``hit_time``. No drawn mutant
+fell in the new logic, so 20 hand-made faults of it were tried on scratch
+copies: 18 are caught, and two cannot be seen at the ports (a wrong reset
+value of the snapshot's channel copy, which every read reloads first, and a
+HIT_TIME decode that ignores address bits 8 to 15, which still reads 0). The
+2^32 wrap of the count is not simulated (about 4.3e9 cycles). Its carry into
+bit 16 is tested at 0xFFFF and 0x10000, and the upper half's own wrap is
+not checked.
+
 Not yet run
 ===========
 

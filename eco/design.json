@@ -72,7 +72,8 @@
       "+test=fill_rearm",
       "+test=pole_tone",
       "+test=registers",
-      "+test=warmup"
+      "+test=warmup",
+      "+test=hit_time"
     ]
   },
   "spec": "doc/spec.rst",
