@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-list=${1:?usage: checks.sh ci|signoff}
+list=${1:?usage: checks.sh ci|signoff|eco}
 logs=build/checks/$list
 mkdir -p "$logs"
 passed=0
@@ -24,6 +24,30 @@ step() {
         echo "FAIL  $name ($((SECONDS - start)) s)"
         tail -n 30 "$logs/$name.log"
     fi
+}
+
+# Release 1.1: the ECO on the released top, its sign-off, and the same
+# project checks on it with the released tiles
+eco_checks() {
+    eco=build/inari_trg_eco
+    step eco_flow make THREADS=4 inari_trg_eco-final inari_trg_eco-abstract
+    step eco_flow_gate make THREADS=4 flow-gate-eco
+    step signoff_inari_trg_eco signoff run signoff/inari_trg_eco.toml ${SIGNOFF_ARGS:-}
+    step eco_equivalence make -f Makefile -f tools/equiv.mk THREADS=4 equiv-inari_trg_eco-final
+    step eco_floorplan env TOP_BUILD=$eco python3 scripts/check_floorplan.py --final --level inari_trg \
+        --start-def build/inari_trg/2_floorplan.def
+    step eco_xcheck_netlist env XCHECK_BUILD=build/checks/eco/xcheck \
+        bash tests/xcheck/run.sh netlist "$eco/6_final.v" build/trg_tile/6_final.v
+    step eco_scan_database make THREADS=4 inari_trg_eco-scan-check
+    step eco_scan_shift env TOP_BUILD=$eco SCAN_BUILD=build/checks/eco/scan bash tests/scan/run.sh inari_trg
+    step eco_flat_timing env TOP_BUILD=$eco FLAT_BUILD=build/checks/eco/timing bash scripts/flat_timing.sh final final
+    step eco_views make THREADS=4 inari_trg_eco-views
+    step eco_clock python3 scripts/eco_clock.py build/views_eco/inari_trg "$eco/7_1_patch.released.txt"
+    step eco_netlist_latency env TOP_BUILD=$eco LATENCY_BUILD=build/checks/eco/latency bash scripts/netlist_latency.sh final
+    step eco_pin_table env LEVEL=inari_trg DEF=build/inari_trg/6_final.def \
+        python3 scripts/pin_table.py --compare "$eco/6_final.def"
+    step pin_table_bad_input env PIN_TEST_BUILD=build/checks/eco/pins_bad bash tests/pins/run.sh
+    step eco_strict_antenna env TOP_BUILD=$eco ANTENNA_BUILD=build/checks/eco/antenna bash scripts/strict_antenna.sh inari_trg
 }
 
 case "$list" in
@@ -86,26 +110,11 @@ signoff)
         step "strict_antenna_$level" bash scripts/strict_antenna.sh "$level"
     done
 
-    # Release 1.1: the ECO on the released top, its sign-off, and the same
-    # project checks on it with the released tiles
-    eco=build/inari_trg_eco
-    step eco_flow make THREADS=4 inari_trg_eco-final inari_trg_eco-abstract
-    step eco_flow_gate make THREADS=4 flow-gate-eco
-    step signoff_inari_trg_eco signoff run signoff/inari_trg_eco.toml ${SIGNOFF_ARGS:-}
-    step eco_equivalence make -f Makefile -f tools/equiv.mk THREADS=4 equiv-inari_trg_eco-final
-    step eco_floorplan env TOP_BUILD=$eco python3 scripts/check_floorplan.py --final --level inari_trg \
-        --start-def build/inari_trg/2_floorplan.def
-    step eco_xcheck_netlist env XCHECK_BUILD=build/checks/eco/xcheck \
-        bash tests/xcheck/run.sh netlist "$eco/6_final.v" build/trg_tile/6_final.v
-    step eco_scan_database make THREADS=4 inari_trg_eco-scan-check
-    step eco_scan_shift env TOP_BUILD=$eco SCAN_BUILD=build/checks/eco/scan bash tests/scan/run.sh inari_trg
-    step eco_flat_timing env TOP_BUILD=$eco FLAT_BUILD=build/checks/eco/timing bash scripts/flat_timing.sh final final
-    step eco_views make THREADS=4 inari_trg_eco-views
-    step eco_netlist_latency env TOP_BUILD=$eco LATENCY_BUILD=build/checks/eco/latency bash scripts/netlist_latency.sh final
-    step eco_pin_table env LEVEL=inari_trg DEF=build/inari_trg/6_final.def \
-        python3 scripts/pin_table.py --compare "$eco/6_final.def"
-    step pin_table_bad_input env PIN_TEST_BUILD=build/checks/eco/pins_bad bash tests/pins/run.sh
-    step eco_strict_antenna env TOP_BUILD=$eco ANTENNA_BUILD=build/checks/eco/antenna bash scripts/strict_antenna.sh inari_trg
+    eco_checks
+    ;;
+eco)
+    # The release 1.1 part of the sign-off list alone, on a built release 1.0
+    eco_checks
     ;;
 *)
     echo "unknown list: $list"

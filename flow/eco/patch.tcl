@@ -28,6 +28,14 @@ set released [dict create]
 foreach inst [$block getInsts] {
   dict set released [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Released clock nets' wire lengths, to catch a detour of the router later
+set out [open $build_dir/7_1_patch.clock_wires.txt w]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  puts $out [list [$net getName] [llength [$net getITerms]] [[$net getWire] getLength]]
+}
+close $out
+
 set out [open $build_dir/7_1_patch.released.txt w]
 dict for {name state} $released {
   lassign $state master location
@@ -477,13 +485,13 @@ set spare_parents [dict create]
 set clock_log [open $build_dir/7_1_patch.clock.txt w]
 dict for {root_name flops} $clock_nets {
   set leaves [clock_leaves [$block findNet $root_name]]
-  set left [lmap name $flops { $block findInst $name }]
+  set left [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} \
+    [lmap name $flops { $block findInst $name }]]
   while {[llength $left]} {
-    # A group: the westmost flop left and its seven nearest
-    set first [lindex [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $left] 0]
-    set keyed [lmap inst $left { list [distance $first $inst] $inst }]
-    set group [lmap entry [lrange [lsort -integer -index 0 $keyed] 0 7] { lindex $entry 1 }]
-    set left [lmap inst $left { expr {$inst in $group ? [continue] : $inst} }]
+    # A group: the next eight flops from the south, since the new flops
+    # lie along the narrow east band
+    set group [lrange $left 0 7]
+    set left [lrange $left 8 end]
     set sum_x 0
     set sum_y 0
     foreach inst $group {
@@ -539,7 +547,7 @@ dict for {root_name flops} $clock_nets {
           [$upper_copy findITerm [[$t getMTerm] getName]] connect $target
         }
       }
-      $upper_copy setLocation $cx $cy
+      $upper_copy setLocation {*}[$upper getLocation]
       $upper_copy setPlacementStatus PLACED
       dict set new_insts [$upper_copy getName] $upper_copy
       dict lappend spare_parents $parent_name $target

@@ -39,6 +39,44 @@ for {set round 1} {$round <= 3} {incr round} {
   route 7_2_route antenna$round
 }
 
+# Clock nets of the release that the router took on a detour, with their
+# pins unchanged, are wired again once the rest has settled: a leaf that
+# had grown from 516 to 816 um broke the clock slew limit
+set start_wires [dict create]
+set in [open $build_dir/7_1_patch.clock_wires.txt]
+foreach line [split [string trim [read $in]] "\n"] {
+  lassign $line name pins length
+  dict set start_wires $name [list $pins $length]
+}
+close $in
+set detours {}
+dict for {name state} $start_wires {
+  lassign $state pins length
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getITerms]] != $pins} continue
+  if {[[$net getWire] getLength] > 1.2 * $length + 20 * [$block getDbUnitsPerMicron]} {
+    lappend detours $net
+  }
+}
+count clock_detours [llength $detours]
+if {[llength $detours]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach net $detours {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file $build_dir/7_2_route.congestion.rpt
+  route 7_2_route clocks
+  set still 0
+  foreach net $detours {
+    lassign [dict get $start_wires [$net getName]] pins length
+    if {[[$net getWire] getLength] > 1.2 * $length + 20 * [$block getDbUnitsPerMicron]} {
+      incr still
+    }
+  }
+  count clock_detours_left $still
+}
+
 close $figures
 
 report_stage 7_2_route
