@@ -8,6 +8,13 @@ STAGES       := synth floorplan place stitch cts groute route eco finish
 
 include tools/tools.mk
 
+# Release 1.1: the ECO top's build, from the patch and the released top
+ECO_PATCH := eco/release_1_1.patch
+ECO_SRC   := $(BUILD)/eco/src
+ECO       := inari_trg_eco
+ECO_DIR   := $(BUILD)/$(ECO)
+ECO_START := $(BUILD)/inari_trg/6_final.odb
+
 # RTL of each level; the top reads the tile's files too, for its ports
 RTL_trg_tile  := $(sort $(wildcard $(addprefix rtl/,trg_tile*.sv trg_section*.sv trg_hilbert*.sv \
                    trg_envelope*.sv trg_boxcar*.sv trg_reset_sync.sv trg_sync2.sv trg_clock_gate.sv)))
@@ -262,29 +269,26 @@ inari_trg-views-flat: trg_tile-final inari_trg-final scripts/clock_insertion.tcl
 	mkdir -p $(VIEWS_OUT)/inari_trg
 	for corner in slow fast; do CORNERS=$$corner FLAT=1 OUT_DIR=$(VIEWS_OUT)/inari_trg $(call pnr_run,inari_trg,scripts/clock_insertion.tcl,clock_insertion.$$corner.flat); done
 
-# Hand-off views of both levels in build/handoff, with a manifest. The SDC of
-# each mode and the netlist with supply pins come from a router session each.
+# Hand-off views in build/handoff, with a manifest: the tile as released in
+# 1.0 and the top of release 1.1 from the ECO's database. The SDC of each
+# mode and the netlist with supply pins come from a router session each.
 HANDOFF := $(BUILD)/handoff
-handoff: trg_tile-final inari_trg-final trg_tile-abstract inari_trg-abstract
+RELEASE := 1.1
+handoff: trg_tile-final inari_trg-final trg_tile-abstract $(ECO)-final $(ECO)-abstract
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/trg_tile $(HANDOFF)/inari_trg
 	MODE=func HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run,trg_tile,scripts/handoff.tcl,handoff_func)
 	MODE=shift HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run,trg_tile,scripts/handoff.tcl,handoff_shift)
-	MODE=func HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run,inari_trg,scripts/handoff.tcl,handoff_func)
-	MODE=shift HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run,inari_trg,scripts/handoff.tcl,handoff_shift)
+	MODE=func HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,$(ECO),scripts/handoff.tcl,handoff_func,inari_trg)
+	MODE=shift HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,$(ECO),scripts/handoff.tcl,handoff_shift,inari_trg)
 	LEVEL=trg_tile OUT_DIR=$(HANDOFF)/trg_tile python3 scripts/pin_table.py
-	LEVEL=inari_trg OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
-	BUILD=$(BUILD) bash scripts/handoff.sh
+	LEVEL=inari_trg TOP_BUILD=$(ECO_DIR) OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
+	BUILD=$(BUILD) TOP_BUILD_NAME=$(ECO) RELEASE=$(RELEASE) bash scripts/handoff.sh
 
 .PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check mutant-equiv check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density fill-trial
 
 # Release 1.1: the patch applied to copies of rtl/ and tb/, synthesis of the
 # patched top, and the functional ECO on the released top's routed database.
 # The flow's final stage and GDS merge then run on the ECO's folder.
-ECO_PATCH := eco/release_1_1.patch
-ECO_SRC   := $(BUILD)/eco/src
-ECO       := inari_trg_eco
-ECO_DIR   := $(BUILD)/$(ECO)
-ECO_START := $(BUILD)/inari_trg/6_final.odb
 
 $(ECO_SRC)/.patched: $(ECO_PATCH) $(RTL_inari_trg) $(wildcard tb/*)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)

@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 out=$build/handoff
+top=${TOP_BUILD_NAME:-inari_trg}
+release=${RELEASE:-unnamed}
 commit=$(git rev-parse HEAD)
 if git diff --quiet HEAD -- . ':!build'; then state=clean; else state=modified; fi
 
@@ -20,14 +22,14 @@ declare -A views=(
   [trg_tile.v]=trg_tile/6_final.v
   [trg_tile_slow.spef]=trg_tile/6_final.slow.spef
   [trg_tile_fast.spef]=trg_tile/6_final.fast.spef
-  [inari_trg.gds]=inari_trg/6_final.gds
-  [inari_trg.lef]=inari_trg/inari_trg.lef
-  [inari_trg_slow.lib]=inari_trg/inari_trg_slow.lib
-  [inari_trg_typ.lib]=inari_trg/inari_trg_typ.lib
-  [inari_trg_fast.lib]=inari_trg/inari_trg_fast.lib
-  [inari_trg.v]=inari_trg/6_final.v
-  [inari_trg_slow.spef]=inari_trg/6_final.slow.spef
-  [inari_trg_fast.spef]=inari_trg/6_final.fast.spef
+  [inari_trg.gds]=$top/6_final.gds
+  [inari_trg.lef]=$top/inari_trg.lef
+  [inari_trg_slow.lib]=$top/inari_trg_slow.lib
+  [inari_trg_typ.lib]=$top/inari_trg_typ.lib
+  [inari_trg_fast.lib]=$top/inari_trg_fast.lib
+  [inari_trg.v]=$top/6_final.v
+  [inari_trg_slow.spef]=$top/6_final.slow.spef
+  [inari_trg_fast.spef]=$top/6_final.fast.spef
 )
 written=(func.sdc shift.sdc power.v pins.csv pins.rst pins.tcl)
 
@@ -54,7 +56,7 @@ done
 manifest=$out/MANIFEST.txt
 {
   echo "# Inari-TRG hand-off views, written by scripts/handoff.sh"
-  echo "# commit $commit ($state working tree)"
+  echo "# release $release, commit $commit ($state working tree), top from build/$top"
   echo "# sha256, bytes, file"
   for level in trg_tile inari_trg; do
     for file in $(ls "$out/$level" | sort); do
@@ -63,4 +65,4 @@ manifest=$out/MANIFEST.txt
     done
   done
 } > "$manifest"
-echo "handoff: $(grep -vc '^#' "$manifest") files in $out, commit ${commit:0:7} ($state)"
+echo "handoff: $(grep -vc '^#' "$manifest") files in $out, release $release, commit ${commit:0:7} ($state)"
