@@ -79,9 +79,9 @@ ci)
 
     # Release 1.1: the patch, the ECO through detailed routing on the routed
     # top, and its netlist proved equal to the patched RTL
+    step eco_route make THREADS=4 inari_trg_eco-route
     step eco_function signoff run signoff/inari_trg_eco.toml --only "${SIGNOFF_ECO_FUNCTION:-lock,design}" \
         --out build/signoff/inari_trg_eco.function
-    step eco_route make THREADS=4 inari_trg_eco-route
     step eco_equivalence make -f Makefile -f tools/equiv.mk THREADS=4 equiv-inari_trg_eco-route
     ;;
 signoff)
