@@ -383,3 +383,10 @@ $(ECO)-views: $(ECO)-final $(ECO)-abstract
 	  VIEWS_OUT=$(VIEWS_OUT_ECO) bash scripts/clock_insertion.sh inari_trg
 	LEVEL=inari_trg TOP_BUILD=$(ECO_DIR) OUT_DIR=$(VIEWS_OUT_ECO)/inari_trg python3 scripts/pin_table.py
 .PHONY: $(ECO)-abstract $(ECO)-scan-check $(ECO)-views
+
+# Picture of the ECO's corner of the top, added cells highlighted
+doc/img/inari_trg_eco.png: $(ECO_DIR)/6_final.odb flow/eco/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(ECO_DIR) TILE_DIR=$(BUILD)/trg_tile IMAGE_WIDTH=500 \
+	  IMAGE=$(ECO_DIR)/eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads $(THREADS) flow/eco/image.tcl > $(ECO_DIR)/eco_image.log 2>&1
+	convert $(ECO_DIR)/eco.png -colors 32 PNG8:$@
