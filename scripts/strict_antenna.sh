@@ -14,6 +14,8 @@ level_dir=$root/build/$level
 gds=${2:-$level_dir/6_final.gds}
 out=${ANTENNA_BUILD:-$root/build/checks/antenna}
 mkdir -p "$out"
+# The deck resolves a relative report path against the GDS's folder
+out=$(cd "$out" && pwd)
 
 [ -s "$decks/antenna.drc" ] || { echo "strict antenna: no kit deck at $decks"; exit 1; }
 [ -s "$gds" ] || { echo "strict antenna: no $gds"; exit 1; }
