@@ -12,6 +12,63 @@ Figures name the run that made them. Unless said otherwise that is
 sign-off 3 of ``f8e9b54`` (``runs/signoff_release.rst``) or the records in
 ``runs/`` named beside them.
 
+Release 1.1
+===========
+
+Release 1.1 adds two read-only registers to the top, ``HIT_TIME`` (0x0007)
+and ``HIT_CHANNELS`` (0x0008), read through the status snapshot like
+``EVENTS`` (``doc/interface.rst``, Register map). In release 1.0 both
+addresses are unmapped and read 0. The change went into the released routed
+top as a functional ECO (``runs/eco_1_1.rst``), so the block is the same for
+the chip in every respect but its contents and timing:
+
+====================  ========================================  ====================================
+Item                  In release 1.1                            Run
+====================  ========================================  ====================================
+Register map          0x0007 and 0x0008 added, ID unchanged     bench ``hit_time``, ``registers``
+Pins                  equal to 1.0, position, layer and size    ``eco_pin_table`` (pin tables
+                                                                compared), sign-off ``frozen``
+                                                                (pins, pin order)
+Outline, keep-out     equal to 1.0; the keep-out is free in     sign-off ``frozen`` (outline),
+                      the LEF and the GDS                       ``eco_floorplan``
+Supplies              same straps and pins; drop 0.11%          sign-off ``grid``, ``ir``
+Tiles                 unchanged, the 1.0 views                  ``make handoff`` manifest
+Top's views           all rebuilt from the ECO's database       ``make handoff`` manifest
+Timing, setup / hold  +0.231 / +0.057 ns                        release 1.1 run (slack)
+                      (1.0: +0.206 / +0.081 ns)
+Clock insertion       new registers within 0.11 ns of the       ``eco_clock``
+                      released registers' range
+Scan chains           chains 6 and 7 grow to 2,036 and 1,998    ``eco_scan_shift``
+                      flops; ports and modes unchanged
+====================  ========================================  ====================================
+
+The top's views of ``make handoff`` in the release 1.1 run (manifest of
+``6df56c5``, SHA-256 shortened to 16 digits):
+
+===========================  ==================  ============
+File                         SHA-256             Bytes
+===========================  ==================  ============
+``inari_trg.gds``            628cdd6abc87731b      64,851,424
+``inari_trg.lef``            230318b24645fc69         118,805
+``inari_trg.v``              175ec70f2dd6d1b1       2,530,089
+``inari_trg_fast.lib``       ed48e23f815fc757         787,526
+``inari_trg_fast.spef``      e26a1daaaf49ac94      28,999,400
+``inari_trg_func.sdc``       468ebe4ed23bb4ff         162,825
+``inari_trg_pins.csv``       066127187d38fc6f          17,920
+``inari_trg_pins.rst``       c231236e652c5eec          26,733
+``inari_trg_pins.tcl``       0b783db569d3b550          29,217
+``inari_trg_power.v``        534203c22faea141       3,433,237
+``inari_trg_shift.sdc``      dd4022ad667562a1         163,885
+``inari_trg_slow.lib``       a677eecd3d13a4a6         774,565
+``inari_trg_slow.spef``      7cf0307344ae0baa      28,999,400
+``inari_trg_typ.lib``        aa55cd1196a4a042         790,328
+===========================  ==================  ============
+
+The tile's views are those of release 1.0: its LEF, Liberty, netlists,
+SPEF and SDC have the same checksums as in the 1.0 manifest, and its GDS
+and pin files differ only in the GDS's date records and the pin files'
+header line, which names the commit.
+
 Views
 =====
 

@@ -84,6 +84,9 @@ sign-off 4, 0b0d085        trg_tile   PASS      0.223    0.082  29/29   0    490
 sign-off 4, 0b0d085        inari_trg  PASS      0.206    0.081  31/31   0    249,747     release_1_0.rst
 release 1.0, feaa049       trg_tile   PASS      0.223    0.082  28/28   0    490,481     release_1_0.rst
 release 1.0, feaa049       inari_trg  PASS      0.206    0.081  30/30   0    249,747     release_1_0.rst
+release 1.1, 6df56c5       trg_tile   PASS      0.223    0.082  28/28   0    490,481     release_1_1.rst
+release 1.1, 6df56c5       inari_trg  PASS      0.206    0.081  30/30   0    249,747     release_1_1.rst
+release 1.1, 6df56c5       ECO top    PASS      0.231    0.057  31/31   0    261,377     release_1_1.rst
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 
 

@@ -15,6 +15,23 @@ inari_trg,setup_slack_ns,0.205698
 inari_trg,synth_cells,6168
 inari_trg,timed_endpoints,18236
 inari_trg,wire_length_um,1.55012e+06
+inari_trg_eco,bench_readout_cycles,3072
+inari_trg_eco,bench_samples_per_cycle,2
+inari_trg_eco,bench_trigger_latency,35
+inari_trg_eco,cell_area_um2,261377
+inari_trg_eco,core_area_um2,4.08029e+06
+inari_trg_eco,die_area_um2,4.11522e+06
+inari_trg_eco,eco_cells_per_patch_cell,1.05882
+inari_trg_eco,excepted_endpoints,6980
+inari_trg_eco,exceptions,16
+inari_trg_eco,hold_slack_ns,0.057034
+inari_trg_eco,max_delays_ns,66.667
+inari_trg_eco,period_ns,6.667
+inari_trg_eco,power_mw,215.07
+inari_trg_eco,setup_slack_ns,0.231386
+inari_trg_eco,synth_cells,6395
+inari_trg_eco,timed_endpoints,18900
+inari_trg_eco,wire_length_um,1.64936e+06
 trg_tile,bench_readout_cycles,3072
 trg_tile,bench_samples_per_cycle,2
 trg_tile,bench_trigger_latency,35
