@@ -115,3 +115,15 @@ $(foreach stage,synth route final,$(eval $(call equiv_rule,inari_trg_eco,$(stage
 equiv-synth: $(foreach level,$(LEVELS),equiv-$(level)-synth equiv-$(level)-synth-test_mode)
 equiv-final: $(foreach level,$(LEVELS),equiv-$(level)-final equiv-$(level)-final-test_mode)
 .PHONY: equiv-synth equiv-final
+
+# Release 1.2: the spare builds, each against the sources of its start
+EQUIV_TOP_trg_tile_spare       := trg_tile
+EQUIV_CLOCKS_trg_tile_spare    := $(EQUIV_CLOCKS_trg_tile)
+EQUIV_LIBS_trg_tile_spare      := $(EQUIV_LIBS_trg_tile)
+EQUIV_TOP_inari_trg_spare      := inari_trg
+EQUIV_CLOCKS_inari_trg_spare   := $(EQUIV_CLOCKS_inari_trg)
+EQUIV_LIBS_inari_trg_spare     := $(EQUIV_LIBS_inari_trg)
+EQUIV_BOXES_inari_trg_spare    := $(EQUIV_BOXES_inari_trg)
+$(foreach level,trg_tile_spare inari_trg_spare,$(eval $(call equiv_rule,$(level),final,)))
+equiv-spare: equiv-trg_tile_spare-final equiv-inari_trg_spare-final
+.PHONY: equiv-spare
