@@ -269,20 +269,20 @@ inari_trg-views-flat: trg_tile-final inari_trg-final scripts/clock_insertion.tcl
 	mkdir -p $(VIEWS_OUT)/inari_trg
 	for corner in slow fast; do CORNERS=$$corner FLAT=1 OUT_DIR=$(VIEWS_OUT)/inari_trg $(call pnr_run,inari_trg,scripts/clock_insertion.tcl,clock_insertion.$$corner.flat); done
 
-# Hand-off views in build/handoff, with a manifest: the tile as released in
-# 1.0 and the top of release 1.1 from the ECO's database. The SDC of each
-# mode and the netlist with supply pins come from a router session each.
+# Hand-off views in build/handoff, with a manifest: both levels of release
+# 1.2 from their spare builds, with the spare maps. The SDC of each mode and
+# the netlist with supply pins come from a router session each.
 HANDOFF := $(BUILD)/handoff
-RELEASE := 1.1
-handoff: trg_tile-final inari_trg-final trg_tile-abstract $(ECO)-final $(ECO)-abstract
+RELEASE := 1.2
+handoff: trg_tile_spare-final trg_tile_spare-abstract inari_trg_spare-final inari_trg_spare-abstract trg_tile_spare-map inari_trg_spare-map
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/trg_tile $(HANDOFF)/inari_trg
-	MODE=func HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run,trg_tile,scripts/handoff.tcl,handoff_func)
-	MODE=shift HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run,trg_tile,scripts/handoff.tcl,handoff_shift)
-	MODE=func HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,$(ECO),scripts/handoff.tcl,handoff_func,inari_trg)
-	MODE=shift HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,$(ECO),scripts/handoff.tcl,handoff_shift,inari_trg)
-	LEVEL=trg_tile OUT_DIR=$(HANDOFF)/trg_tile python3 scripts/pin_table.py
-	LEVEL=inari_trg TOP_BUILD=$(ECO_DIR) OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
-	BUILD=$(BUILD) TOP_BUILD_NAME=$(ECO) RELEASE=$(RELEASE) bash scripts/handoff.sh
+	MODE=func HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run_as,trg_tile_spare,scripts/handoff.tcl,handoff_func,trg_tile)
+	MODE=shift HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run_as,trg_tile_spare,scripts/handoff.tcl,handoff_shift,trg_tile)
+	MODE=func HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,inari_trg_spare,scripts/handoff.tcl,handoff_func,inari_trg)
+	MODE=shift HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,inari_trg_spare,scripts/handoff.tcl,handoff_shift,inari_trg)
+	LEVEL=trg_tile TILE_BUILD=$(TILE_SPARE) OUT_DIR=$(HANDOFF)/trg_tile python3 scripts/pin_table.py
+	LEVEL=inari_trg TOP_BUILD=$(TOP_SPARE) OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
+	BUILD=$(BUILD) TILE_BUILD_NAME=trg_tile_spare TOP_BUILD_NAME=inari_trg_spare RELEASE=$(RELEASE) bash scripts/handoff.sh
 
 .PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check mutant-equiv check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density fill-trial
 
@@ -390,3 +390,123 @@ doc/img/inari_trg_eco.png: $(ECO_DIR)/6_final.odb flow/eco/image.tcl
 	  IMAGE=$(ECO_DIR)/eco.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -threads $(THREADS) flow/eco/image.tcl > $(ECO_DIR)/eco_image.log 2>&1
 	convert $(ECO_DIR)/eco.png -colors 32 PNG8:$@
+
+# Release 1.2: spare-cell groups added to the released routed levels, the
+# 1.0 tile and the 1.1 top, each in a build folder of its own. The plan puts
+# every free row point within the level's reach of a group, planned with a
+# margin for the group's own spread (doc/spec.rst, Spare cells).
+SPARE_LEVELS            := trg_tile inari_trg
+SPARE_START_trg_tile    := $(BUILD)/trg_tile
+SPARE_START_inari_trg   := $(ECO_DIR)
+SPARE_GUIDES_trg_tile   := $(BUILD)/trg_tile/5_1_groute.guide
+SPARE_GUIDES_inari_trg  := $(ECO_DIR)/7_1_patch.guide
+SPARE_REACH_trg_tile    := 160
+SPARE_REACH_inari_trg   := 290
+SPARE_PLAN_MARGIN       := 10
+SPARE_KEEPOUT_trg_tile  := 0
+SPARE_KEEPOUT_inari_trg := 200
+SPARE_LEFS_trg_tile     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SPARE_LEFS_inari_trg    := $(LEF_FILES) $(BUILD)/trg_tile/trg_tile.lef
+LEF_FILES_trg_tile_spare  := $(LEF_FILES)
+GDS_FILES_trg_tile_spare  := $(GDS_FILES)
+LEF_FILES_inari_trg_spare := $(LEF_FILES) $(BUILD)/trg_tile_spare/trg_tile.lef
+GDS_FILES_inari_trg_spare := $(GDS_FILES) $(BUILD)/trg_tile_spare/6_final.gds
+
+# Sources of each 1.2 level, for the proofs: those of its released start
+RTL_trg_tile_spare             := $(RTL_trg_tile)
+SYNTH_RESETS_trg_tile_spare    := $(SYNTH_RESETS_trg_tile)
+SYNTH_KEEP_trg_tile_spare      := $(SYNTH_KEEP_trg_tile)
+RTL_inari_trg_spare            := $(RTL_$(ECO))
+SYNTH_RESETS_inari_trg_spare   := $(SYNTH_RESETS_inari_trg)
+SYNTH_BLACKBOXES_inari_trg_spare := $(SYNTH_BLACKBOXES_inari_trg)
+VIEWS_inari_trg_spare          := $(VIEWS_inari_trg)
+SPARE_SYNTH_trg_tile           := $(BUILD)/trg_tile/1_synth.v
+SPARE_SYNTH_inari_trg          := $(ECO_DIR)/1_synth.v
+
+spare_stage_inputs = flow/common.tcl tools/router_steps.tcl flow/scripts/report.tcl flow/$(1)/config.tcl flow/eco/common.tcl \
+                     $(wildcard constraints/$(1)/*.sdc) $(VIEWS_$(1)) $(hook_sources)
+spare_insert_inputs = $(call spare_stage_inputs,$(1)) flow/spare/insert.tcl flow/spare/mix.txt
+spare_route_inputs  = $(call spare_stage_inputs,$(1)) flow/spare/route.tcl
+spare_finish_inputs = $(call spare_stage_inputs,$(1)) flow/scripts/finish.tcl $(wildcard flow/$(1)/finish_*.tcl) \
+                      scripts/loop_report.tcl scripts/clock_report.tcl
+
+define spare_rules
+$(BUILD)/$(1)_spare/.$(2).sha: FORCE | $(VIEWS_$(1))
+	@mkdir -p $$(@D)
+	@sha256sum $$(call spare_$(2)_inputs,$(1)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach level,$(SPARE_LEVELS),$(foreach stage,insert route finish,$(eval $(call spare_rules,$(level),$(stage)))))
+
+define spare_level
+$(BUILD)/$(1)_spare/spare_groups.txt $(BUILD)/$(1)_spare/spare_cells.txt &: $(SPARE_START_$(1))/6_final.def scripts/spare_plan.py flow/spare/mix.txt
+	@mkdir -p $$(@D)
+	python3 scripts/spare_plan.py plan $$< --lef $(SPARE_LEFS_$(1)) --level $(1) --keepout $(SPARE_KEEPOUT_$(1)) \
+	  --reach $(SPARE_REACH_$(1)) --margin $(SPARE_PLAN_MARGIN) --mix flow/spare/mix.txt \
+	  --cells $(BUILD)/$(1)_spare/spare_cells.txt --out $(BUILD)/$(1)_spare/spare_groups.txt
+
+$(BUILD)/$(1)_spare/8_1_spare.odb: private PNR_ENV = SPARE_START=$(SPARE_START_$(1))/6_final.odb SPARE_START_GUIDES=$(SPARE_GUIDES_$(1))
+$(BUILD)/$(1)_spare/8_1_spare.odb: $(BUILD)/$(1)_spare/spare_cells.txt $(SPARE_START_$(1))/6_final.odb $(BUILD)/$(1)_spare/.insert.sha
+	$$(call pnr_run_as,$(1)_spare,flow/spare/insert.tcl,8_1_spare,$(1))
+$(BUILD)/$(1)_spare/5_3_eco.odb: $(BUILD)/$(1)_spare/8_1_spare.odb $(BUILD)/$(1)_spare/.route.sha
+	$$(call pnr_run_as,$(1)_spare,flow/spare/route.tcl,8_2_route,$(1))
+$(BUILD)/$(1)_spare/6_final.odb: $(BUILD)/$(1)_spare/5_3_eco.odb $(BUILD)/$(1)_spare/.finish.sha
+	$$(call pnr_run_as,$(1)_spare,flow/scripts/finish.tcl,6_final,$(1))
+$(BUILD)/$(1)_spare/6_final.gds: $(BUILD)/$(1)_spare/6_final.odb scripts/gds_merge.py $(filter $(BUILD)/%,$(GDS_FILES_$(1)_spare))
+	$$(call gds_merge,$(1)_spare)
+
+# Spare map, the groups' reach and the released nets whose wiring changed
+$(BUILD)/$(1)_spare/spare_map.csv: $(BUILD)/$(1)_spare/6_final.odb $(BUILD)/$(1)_spare/spare_groups.txt scripts/spare_plan.py flow/spare/mix.txt
+	python3 scripts/spare_plan.py map $(BUILD)/$(1)_spare/6_final.def --lef $(SPARE_LEFS_$(1)) --level $(1) \
+	  --keepout $(SPARE_KEEPOUT_$(1)) --reach $(SPARE_REACH_$(1)) --mix flow/spare/mix.txt \
+	  --groups $$$$(grep -vc '^#' $(BUILD)/$(1)_spare/spare_groups.txt) \
+	  --released $(SPARE_START_$(1))/6_final.def --out $$@ > $(BUILD)/$(1)_spare/spare_map.log \
+	  || { cat $(BUILD)/$(1)_spare/spare_map.log; rm -f $$@; exit 1; }
+	@grep -v '^  ' $(BUILD)/$(1)_spare/spare_map.log
+
+# The start's synthesis netlist, which the spares leave as it is
+$(BUILD)/$(1)_spare/1_synth.v: $(SPARE_SYNTH_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)_spare-insert: $(BUILD)/$(1)_spare/8_1_spare.odb
+$(1)_spare-route: $(BUILD)/$(1)_spare/5_3_eco.odb
+$(1)_spare-final: $(BUILD)/$(1)_spare/6_final.odb $(BUILD)/$(1)_spare/6_final.gds $(BUILD)/$(1)_spare/1_synth.v
+$(1)_spare-map: $(BUILD)/$(1)_spare/spare_map.csv
+.PHONY: $(1)_spare-insert $(1)_spare-route $(1)_spare-final $(1)_spare-map
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spare_level,$(level))))
+
+# The 1.2 tile's abstract for the 1.2 top, one session a corner
+TILE_SPARE := $(BUILD)/trg_tile_spare
+$(TILE_SPARE)/trg_tile.lef $(TILE_SPARE)/trg_tile_slow.lib &: $(TILE_SPARE)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,trg_tile_spare,flow/scripts/abstract.tcl,abstract_slow,trg_tile)
+$(TILE_SPARE)/trg_tile_typ.lib: $(TILE_SPARE)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,trg_tile_spare,flow/scripts/abstract.tcl,abstract_typ,trg_tile)
+$(TILE_SPARE)/trg_tile_fast.lib: $(TILE_SPARE)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,trg_tile_spare,flow/scripts/abstract.tcl,abstract_fast,trg_tile)
+$(TILE_SPARE)/trg_tile_slow.lib $(TILE_SPARE)/trg_tile.lef: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=slow
+$(TILE_SPARE)/trg_tile_typ.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=typ
+$(TILE_SPARE)/trg_tile_fast.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=fast
+trg_tile_spare-abstract: $(foreach v,trg_tile.lef trg_tile_slow.lib trg_tile_typ.lib trg_tile_fast.lib,$(TILE_SPARE)/$(v))
+.PHONY: trg_tile_spare-abstract
+
+# The 1.2 top's views, from the same script as the release's
+TOP_SPARE := $(BUILD)/inari_trg_spare
+$(TOP_SPARE)/inari_trg.lef $(TOP_SPARE)/inari_trg_slow.lib &: $(TOP_SPARE)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,inari_trg_spare,flow/scripts/abstract.tcl,abstract_slow,inari_trg)
+$(TOP_SPARE)/inari_trg_typ.lib: $(TOP_SPARE)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,inari_trg_spare,flow/scripts/abstract.tcl,abstract_typ,inari_trg)
+$(TOP_SPARE)/inari_trg_fast.lib: $(TOP_SPARE)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,inari_trg_spare,flow/scripts/abstract.tcl,abstract_fast,inari_trg)
+$(TOP_SPARE)/inari_trg_slow.lib $(TOP_SPARE)/inari_trg.lef: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=slow
+$(TOP_SPARE)/inari_trg_typ.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=typ
+$(TOP_SPARE)/inari_trg_fast.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=fast
+inari_trg_spare-abstract: $(foreach v,inari_trg.lef inari_trg_slow.lib inari_trg_typ.lib inari_trg_fast.lib,$(TOP_SPARE)/$(v))
+.PHONY: inari_trg_spare-abstract
+
+# Sign-off exceptions of the 1.2 levels: their spare flops
+spare-frozen: $(TILE_SPARE)/spare_cells.txt $(TOP_SPARE)/spare_cells.txt
+	python3 scripts/spare_frozen.py $(TILE_SPARE)/spare_cells.txt signoff/trg_tile_spare.except.toml
+	python3 scripts/spare_frozen.py $(TOP_SPARE)/spare_cells.txt signoff/inari_trg_spare.except.toml
+.PHONY: spare-frozen

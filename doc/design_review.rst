@@ -436,3 +436,181 @@ passes.
      - ``eco_floorplan`` (utilization and keep-out on the ECO DEF).
        Sign-off ``frozen``, ``drc``, ``lvs``, ``slack`` and ``electrical``.
        ``eco_strict_antenna``.
+
+Release 1.2
+===========
+
+Release 1.2 (spare-cell groups added to the routed 1.0 tile and the routed
+1.1 top) was reviewed on the requirements, the plan and the spare-cell
+section of the specification only, before any script ran. The reviewer
+worked the cases below through that section. Rows name the run that covers
+a finding, or say open and why. The spare map is ``make
+trg_tile_spare-map`` or ``make inari_trg_spare-map``; sign-off checks are
+those of ``signoff/trg_tile_spare.toml`` and ``signoff/inari_trg_spare.toml``;
+``spare_`` steps are those of the sign-off list in ``scripts/checks.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 36 8 34
+
+   * - ID
+     - Case
+     - Finding
+     - Severity
+     - Covered by
+   * - R12-1
+     - New register in a far tile corner
+     - The reach keeps only 10 um for a group's spread, but a group on
+       former fill sites needs more, and each spare flop needs an unbroken
+       17 um gap. Coverage from group centres can hide a far flop.
+     - defect
+     - Spare map: it prints each group's largest cell distance and the
+       largest distance from a row point to the nearest spare of each
+       cell. The flops stand further off than the reach (release 1.2 run
+       record). The section now says so. Not fixed: a wider flop gap would
+       need a denser plan.
+   * - R12-2
+     - Clocking a used spare flop
+     - Wiring ``CLK`` to a leaf adds the wire and pin to a released clock
+       net, and a metal-only fix cannot add a clock buffer. No limit on
+       that leg is given.
+     - open
+     - Open. No trial metal-only fix was run, so the longest clock leg is
+       not stated.
+   * - R12-3
+     - Fix in the register block
+     - Gated leaves, the ``clk_core`` leaves beside the crossings, reset
+       recovery and removal, a reset-to-1 bit and a synchronizer fix are
+       not covered by the rule for using a spare flop.
+     - open
+     - Open, as R12-2. The section names the clock and reset to wire and
+       the checks to repeat; it does not name leaves.
+   * - R12-4
+     - Reach derivation
+     - The budget spends the slack of the flow's own timing without the
+       sign-off's 5% OCV, leaves out the receiving pin, assumes the weak
+       spare drives both legs, and takes Manhattan distance for routed
+       length.
+     - defect
+     - Open. The tile's constraints carry no derate, so the tile's reach
+       is some 8% long by this measure. The top's flow constraints carry
+       the 5% derate. Not recomputed.
+   * - R12-5
+     - Which endpoints the percentile covers
+     - At the top the lowest tenth mixes ``clk_core`` and ``clk_cfg``
+       endpoints and leaves shift mode out. The lowest tenth gets no reach
+       at all.
+     - question
+     - Open. The profile is of the functional mode at the slow corner, all
+       clocks together (``flow/spare/slack_profile.tcl``).
+   * - R12-6
+     - Fix in the east band beside the keep-out
+     - Region edge and the clearance from the keep-out are not defined.
+     - defect
+     - The section now defines both (rows that a region's edge cuts; the
+       keep-out with 1 um). Spare map and ``spare_floorplan_inari_trg``:
+       no spare in the keep-out; largest distance within the reach.
+   * - R12-7
+     - Tile band at the top
+     - Groups that serve the tile band put cells in the SRAM logic row, so
+       a leg must cross the upper SRAM row.
+     - defect
+     - Spare map (per-cell distances). Open: no router trial of such a leg.
+   * - R12-8
+     - Fix on the readout output stage
+     - The ``rd_`` paths have port budgets and skew that the reach rule
+       ignores, and a change of valid/ready behaviour changes the
+       interface.
+     - question
+     - Open. A fix there needs the sign-off port budgets and the readout
+       bench again; no trial was run.
+   * - R12-9
+     - Leakage
+     - The section gave no leakage, no corner, and no report shows it.
+     - defect
+     - Computed from the kit's Liberty: 14.7 nW a group at the slow
+       corner, 0.32 uW a level (integration notes, Release 1.2). Sign-off
+       power of each 1.2 level in the release run.
+   * - R12-10
+     - Scan and stitching of a used flop
+     - The requirements ask for full scan. A used spare listed as unscanned
+       has no place or limit; stitching changes all four tiles and the top
+       chains and may need a lockup latch.
+     - question
+     - Open. Unused spare flops are off the chains by design and listed
+       by name (``spare_scan_`` steps). A used one is for the fix's own
+       review.
+   * - R12-11
+     - What the scan check accepts and rejects
+     - The check should accept only untouched spare flops off the chains
+       and reject any other flop off a chain.
+     - test
+     - ``spare_scan_`` steps on both levels, and their bad-input test (an
+       unlisted flop off a chain must fail).
+   * - R12-12
+     - Equivalence
+     - A checker must ignore spares that drive nothing and fail if a spare
+       reaches a functional net.
+     - test
+     - Sign-off equiv and rtl on both 1.2 levels; ``spare_equivalence``
+       (the equivalence checker on the 1.2 netlists). Open: no miswired
+       copy was tried against the 1.2 proofs.
+   * - R12-13
+     - The tile's views at the top
+     - The section did not say which views are rebuilt and compared, and
+       the top must take the new GDS and parasitics.
+     - test
+     - ``spare_tile_lef``: the 1.2 tile's LEF equals 1.0's byte for byte.
+       The 1.2 top's sign-off (lvs, drc, levels) reads the 1.2 tile's GDS
+       and Liberty; ``spare_flat_timing`` reads its netlist and
+       parasitics.
+   * - R12-14
+     - Placement on fill sites
+     - New cells sit under released routing, so released nets may be
+       rerouted, and decap may be lost.
+     - test
+     - Spare map: released nets whose wiring changed are counted and
+       listed. The flow's fill has no decap cells, so none is lost.
+       Sign-off drc and the router's check on each level.
+   * - R12-15
+     - The metal-only fix itself
+     - Which masks may change, how a patch maps onto spares and how
+       unchanged base layers are proven are not described.
+     - open
+     - Open. The section and the integration notes describe how a fix
+       finds and wires a spare; no dry-run fix was made.
+   * - R12-16
+     - Antennas on a fix leg
+     - A long leg cannot get a new diode in metal only, and the group has
+       no diode cell.
+     - question
+     - Open. Strict antenna check on each 1.2 level covers the tie nets
+       only.
+   * - R12-17
+     - Tie fanout
+     - The fanout limit of eight is not cited.
+     - note
+     - The kit's Liberty sets ``default_max_fanout : 8``. Sign-off
+       electrical on both 1.2 levels.
+   * - R12-18
+     - Cell mix
+     - The group has no three- or four-input gates, AND or OR gates, but a
+       multiplexer the sample never used; its flop share is 13% against
+       18%.
+     - question
+     - Left as is. The requirements' list asks for the multiplexer; wider
+       gates are built from two-input ones and the AOI/OAI cells.
+   * - R12-19
+     - Count against the 1 to 3% aim
+     - Without ties the tile is at 1.0% and the top at 2.8%; the top's area
+       share and its routed utilization were missing.
+     - question
+     - Counts and utilization in the release 1.2 run record and the
+       ``spare_floorplan_`` steps. The top stays above 3% by count.
+   * - R12-20
+     - Names and finding spares
+     - The index base, the state of a used spare and the map's update
+       after a fix are not defined.
+     - defect
+     - The section now says that indices start at 0. Open: the map has no
+       used or free column; a fix must write its own map again.

@@ -686,6 +686,136 @@ measures it from the rows. The width binds. Four tiles, three 7.7 um
 channels, the margins and an east band of at least 220 um set it at
 2,566 um, and 1.6:1 gives the height.
 
+Spare cells
+===========
+
+Release 1.2 adds groups of unused cells to both routed levels, so that a
+later logic fix can be made by changing metal and vias only. The groups go
+onto sites that the released fill occupied. No released cell moves or
+changes size, and the only new nets are the groups' tie nets.
+
+Group
+-----
+
+The mix follows the cells that small fixes use. The release 1.1 patch is
+one sample: its 486 gates and 109 registers (``eco_patch.log``) were 18%
+flops, 25% AOI and OAI gates, 17% NAND and 18% NOR gates of two to four
+inputs, 8% inverters, 7% AND and OR gates, 4% XOR and XNOR gates and 3%
+buffers, with no multiplexer. Every group holds the cells below.
+
+=====================  =====  ==========  =================================
+Cell                   Count  Area (um2)  Use
+=====================  =====  ==========  =================================
+``sg13g2_inv_1``       2      10.9        inversion, polarity fixes
+``sg13g2_nand2_1``     2      14.5        gating, decode
+``sg13g2_nor2_1``      2      14.5        gating, decode
+``sg13g2_a21oi_1``     1      9.1         AND-OR terms
+``sg13g2_o21ai_1``     1      9.1         OR-AND terms
+``sg13g2_a22oi_1``     1      10.9        two-way select, read-data terms
+``sg13g2_mux2_1``      1      18.1        select
+``sg13g2_xor2_1``      1      14.5        compare, parity
+``sg13g2_xnor2_1``     1      14.5        compare
+``sg13g2_buf_4``       1      14.5        a long net, or a fanout fix
+``sg13g2_sdfrbpq_1``   2      127.0       a new register (scan flop with
+                                          reset)
+``sg13g2_tielo``       5      36.3        holds the inputs low
+``sg13g2_tiehi``       1      7.3         holds the resets inactive
+Group                  21     301.2
+=====================  =====  ==========  =================================
+
+Every input of a spare is held. Data, select, clock, scan-enable and scan
+inputs are tied low, and the flops' active-low ``RESET_B`` is tied high.
+A tie cell drives at most eight inputs, the library's fanout limit, so a
+group needs five tie-low cells for its 36 low inputs. Outputs are left
+open.
+
+The spare flops are not clocked. Their ``CLK`` is tied low like the other
+inputs, because a flop on a leaf of the released tree would load and lengthen a
+released clock net and move the insertion delay of the registers beside
+it, and would toggle for nothing. They are not on a scan chain either. A
+fix that needs a register must wire ``CLK`` to the nearest leaf net of its
+clock (``clk_core`` or ``clk_cfg``), ``RESET_B`` to that domain's
+synchronized reset, and ``D`` to its logic. It must then check hold and the
+new register's clock insertion against its neighbours, as release 1.1 did
+for its registers, and either stitch the flop into a chain or list it as
+unscanned.
+
+Reach
+-----
+
+A group must lie close enough for a fix to reach it without failing
+timing. A fix takes a signal to a spare and back, so it adds two wire legs
+and the spare's own delay to a path. We let it do so on every path whose
+setup slack at the slow corner lies above the lowest tenth of the level's
+endpoints, with 0.4 ns kept for the spare itself (an ``o21ai_1`` with a
+23 fF load takes 0.37 ns). The weakest spare output, the ``o21ai_1``'s
+rising edge, takes 10.6 ns/pF at the slow corner, and an average signal
+wire has 0.194 fF/um there (the platform's 0.173 fF/um with the slow
+corner's 1.12 scale).
+
+==========  ======================  ==========  ==========  =========
+Level       Slack of the lowest     Per leg     Load        Reach
+            tenth, slow (ns)        (ns)        (fF)        (um)
+==========  ======================  ==========  ==========  =========
+Tile        1.058                   0.329       31.0        160
+Top         1.604                   0.602       56.8        290
+==========  ======================  ==========  ==========  =========
+
+The slacks come from the released routed tile and the release 1.1 top
+(``flow/spare/slack_profile.tcl``). The reach is a Manhattan distance: no
+point of a row may lie further than this from the nearest group's
+centre. The group's own ``buf_4`` (1.1 ns/pF) drives a leg ten times as
+long for the same delay.
+
+Placement and count
+-------------------
+
+``scripts/spare_plan.py`` plans the groups from the released DEF. It
+covers the free rows with a diamond lattice (a single line of centres in a
+band narrower than the reach) at the reach less 10 um, which it keeps for
+the group's own spread. Each group then takes free sites nearest its
+centre, widest cells first. It leaves out the rows that the edge of a
+placement region cuts (the tile's section regions), 5 um around each macro,
+hard placement blockages and the keep-out with 1 um around it. A flop needs
+an unbroken gap of 35 sites, which is rare in the dense section regions, so
+a group's flops can stand well away from its centre. The spare map gives
+each group's largest cell distance and, for each cell, the largest distance
+from a row point to the nearest spare of that cell.
+A point that the groups' final centres leave out of reach gets a group of
+its own.
+
+At the top the groups stand in the logic regions only (feeder strip, SRAM
+logic row, tile band, east band and register block). The SRAMs, the tile
+footprints, the tile channels and the keep-out carry hard placement
+blockages or macros, so no spare can stand there. The tile band has few
+free sites, so the groups that serve it place many of their cells in the
+SRAM logic row below.
+
+==========  ======  =====  =================  ==============  ===================
+Level       Groups  Cells  Share of released  Area (um2)      Routed utilization
+                           cells                              (released)
+==========  ======  =====  =================  ==============  ===================
+Tile        22      462    1.4% of 33,033     6,626           72.8% (71.8%)
+Top         22      462    4.0% of 11,655     6,626           see release 1.2 run
+==========  ======  =====  =================  ==============  ===================
+
+The floorplan utilization (68% and 62%) does not change, since spares are
+placed after routing. The routed tile is 1.0 point fuller. At the top
+the share by count is above the 1 to 3% that we aimed for, because its
+free rows are spread in long bands that each need their own line of
+groups. By area it is 3.2% of the top's own cells.
+
+Names
+-----
+
+A spare is named ``spare_<level>_g<NN>_<kind>_<k>``, with level ``tile``
+or ``top`` and kind ``inv``, ``nand``, ``nor``, ``aoi``, ``oai``,
+``aoi22``, ``mux``, ``xor``, ``xnor``, ``buf``, ``dff``, ``tielo`` or
+``tiehi``, and an index from 0 (for example ``spare_tile_g07_dff_1``). The tie nets are
+``spare_<level>_g<NN>_lo_<k>`` and ``spare_<level>_g<NN>_hi_0``. The
+spare map of each level (``spare_map.csv`` in the hand-off) lists every
+group with its centre and every cell with its place.
+
 Reference model
 ===============
 

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}
 out=$build/handoff
+tile=${TILE_BUILD_NAME:-trg_tile}
 top=${TOP_BUILD_NAME:-inari_trg}
 release=${RELEASE:-unnamed}
 commit=$(git rev-parse HEAD)
@@ -14,14 +15,14 @@ if git diff --quiet HEAD -- . ':!build'; then state=clean; else state=modified; 
 
 # View, source
 declare -A views=(
-  [trg_tile.gds]=trg_tile/6_final.gds
-  [trg_tile.lef]=trg_tile/trg_tile.lef
-  [trg_tile_slow.lib]=trg_tile/trg_tile_slow.lib
-  [trg_tile_typ.lib]=trg_tile/trg_tile_typ.lib
-  [trg_tile_fast.lib]=trg_tile/trg_tile_fast.lib
-  [trg_tile.v]=trg_tile/6_final.v
-  [trg_tile_slow.spef]=trg_tile/6_final.slow.spef
-  [trg_tile_fast.spef]=trg_tile/6_final.fast.spef
+  [trg_tile.gds]=$tile/6_final.gds
+  [trg_tile.lef]=$tile/trg_tile.lef
+  [trg_tile_slow.lib]=$tile/trg_tile_slow.lib
+  [trg_tile_typ.lib]=$tile/trg_tile_typ.lib
+  [trg_tile_fast.lib]=$tile/trg_tile_fast.lib
+  [trg_tile.v]=$tile/6_final.v
+  [trg_tile_slow.spef]=$tile/6_final.slow.spef
+  [trg_tile_fast.spef]=$tile/6_final.fast.spef
   [inari_trg.gds]=$top/6_final.gds
   [inari_trg.lef]=$top/inari_trg.lef
   [inari_trg_slow.lib]=$top/inari_trg_slow.lib
@@ -31,6 +32,9 @@ declare -A views=(
   [inari_trg_slow.spef]=$top/6_final.slow.spef
   [inari_trg_fast.spef]=$top/6_final.fast.spef
 )
+# Spare maps, where the builds have spares
+[ -s "$build/$tile/spare_map.csv" ] && views[trg_tile_spare_map.csv]=$tile/spare_map.csv
+[ -s "$build/$top/spare_map.csv" ] && views[inari_trg_spare_map.csv]=$top/spare_map.csv
 written=(func.sdc shift.sdc power.v pins.csv pins.rst pins.tcl)
 
 missing=0
@@ -56,7 +60,7 @@ done
 manifest=$out/MANIFEST.txt
 {
   echo "# Inari-TRG hand-off views, written by scripts/handoff.sh"
-  echo "# release $release, commit $commit ($state working tree), top from build/$top"
+  echo "# release $release, commit $commit ($state working tree), tile from build/$tile, top from build/$top"
   echo "# sha256, bytes, file"
   for level in trg_tile inari_trg; do
     for file in $(ls "$out/$level" | sort); do
