@@ -580,12 +580,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", action="append", choices=list(TARGETS),
                         help="level to check (default: both)")
-    parser.add_argument("--def", dest="def_file", help="final DEF (default 6_final.def of build/trg_tile, "
-                        "or of TOP_BUILD for the top, which is build/inari_trg unless set)")
+    parser.add_argument("--def", dest="def_file", help="final DEF (default 6_final.def of TILE_BUILD for the "
+                        "tile and of TOP_BUILD for the top, which are build/trg_tile and build/inari_trg "
+                        "unless set)")
     parser.add_argument("--start-def", help="floorplan DEF whose utilization is held to the target "
                         "(default 2_floorplan.def of the same folder, or --def when that is given)")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL/config.tcl)")
-    parser.add_argument("--lef", action="append", default=[], help="extra LEF (default: kit, SRAM and tile)")
+    parser.add_argument("--lef", action="append", default=[], help="extra LEF (default: kit, SRAM and "
+                        "TILE_BUILD/trg_tile.lef)")
     parser.add_argument("--final", action="store_true",
                         help="also hold the top's abstract LEF and final GDS to the keep-out")
     parser.add_argument("--abstract", help="top's abstract LEF (default TOP_BUILD/inari_trg.lef)")
@@ -596,7 +598,8 @@ def main():
         parser.error("--def and --settings need exactly one --level")
 
     top_build = os.environ.get("TOP_BUILD", "build/inari_trg")
-    level_builds = {"trg_tile": "build/trg_tile", "inari_trg": top_build}
+    tile_build = os.environ.get("TILE_BUILD", "build/trg_tile")
+    level_builds = {"trg_tile": tile_build, "inari_trg": top_build}
     misses = 0
     for level in levels:
         report = Report(level)
@@ -604,7 +607,7 @@ def main():
         settings_file = args.settings or f"flow/{level}/config.tcl"
         lefs = [f"{PLATFORM}/lef/sg13g2_tech.lef", f"{PLATFORM}/lef/sg13g2_stdcell.lef", f"{PLATFORM}/lef/{SRAM}.lef"]
         if level == "inari_trg" and not args.lef:
-            lefs.append("build/trg_tile/trg_tile.lef")
+            lefs.append(f"{tile_build}/trg_tile.lef")
         lefs += args.lef
         try:
             macros, lef_vias = read_lef(lefs)
@@ -637,7 +640,7 @@ def main():
             check_macros(report, design, macros)
         check_scan(report, level, design, macros)
         misses += report.misses
-    print(f"floorplan check: {misses} miss{'es' if misses != 1 else ''}")
+    print(f"floorplan check: {'FAIL' if misses else 'PASS'}, {misses} miss{'es' if misses != 1 else ''}")
     return 1 if misses else 0
 
 

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Clock insertion and timing-view paths of a routed level, as make LEVEL-views runs them
 # Usage: PNR_TOOL=ROUTER clock_insertion.sh trg_tile|inari_trg
-# The top's database and views come from TOP_BUILD (build/inari_trg by
-# default), and the tables go to VIEWS_OUT/LEVEL (build/views by default).
+# The database and views come from TOP_BUILD or TILE_BUILD (build/inari_trg
+# and build/trg_tile by default), and the tables go to VIEWS_OUT/LEVEL
+# (build/views by default).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,6 +22,17 @@ case "$level" in
 esac
 if [ "$level" = inari_trg ] && [ -n "${TOP_BUILD:-}" ]; then
   dir=$(cd "$TOP_BUILD" && pwd) || { echo "clock insertion: FAIL, no folder $TOP_BUILD"; exit 1; }
+fi
+if [ -n "${TILE_BUILD:-}" ]; then
+  tile=$(cd "$TILE_BUILD" && pwd) || { echo "clock insertion: FAIL, no folder $TILE_BUILD"; exit 1; }
+  if [ "$level" = trg_tile ]; then
+    dir=$tile
+  elif [ "$tile" != "$(cd "$root/build/trg_tile" 2>/dev/null && pwd)" ]; then
+    # The top's sessions take the tile's views and netlist from the flow's
+    # own tile folder, so another tile cannot be used there.
+    echo "clock insertion: FAIL, the top's sessions read the tile from build/trg_tile, not $TILE_BUILD"
+    exit 1
+  fi
 fi
 cd "$root"
 for file in "$dir/6_final.odb" "$dir/6_final.v" "$dir/6_final.slow.spef" "$dir/6_final.fast.spef" \

@@ -6,7 +6,8 @@
 # (6_final.CORNER.spef), and the port budgets count from the reference pins
 # that the top's own timing chose (6_final.MODE.reference.txt). Any other stage (4_2_cts, say) takes a
 # netlist and placement-estimated parasitics written from that stage's DEF.
-# The top's files come from TOP_BUILD (build/inari_trg by default).
+# The top's files come from TOP_BUILD and the tile's from TILE_BUILD
+# (build/inari_trg and build/trg_tile by default).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,12 +31,16 @@ top_build=build/inari_trg
 if [ -n "${TOP_BUILD:-}" ]; then
   top_build=$(cd "$TOP_BUILD" && pwd) || fail "no folder $TOP_BUILD"
 fi
+tile_build=build/trg_tile
+if [ -n "${TILE_BUILD:-}" ]; then
+  tile_build=$(cd "$TILE_BUILD" && pwd) || fail "no folder $TILE_BUILD"
+fi
 cd "$root"
 
 # Netlist and per-corner parasitics of one level: sets netlist_LEVEL and spef_LEVEL_CORNER
 level_views() {
   local level=$1 stage=$2 corner
-  local dir=build/$level
+  local dir=$tile_build
   [ "$level" = inari_trg ] && dir=$top_build
   if [ "$stage" = final ]; then
     eval "netlist_$level=$dir/6_final.v"
@@ -49,7 +54,7 @@ level_views() {
     local out=$build/$(basename "$dir")_$stage
     if [ ! "$out.spef" -nt "$def" ]; then
       local tile_dir=""
-      [ "$level" = inari_trg ] && tile_dir=build/trg_tile
+      [ "$level" = inari_trg ] && tile_dir=$tile_build
       DEF=$def OUT=$out PLATFORM_DIR=$platform TILE_DIR=$tile_dir \
         openroad -no_init -no_splash -exit -threads 2 scripts/estimate_parasitics.tcl > "$out.log" 2>&1 \
         || { tail -n 20 "$out.log"; fail "could not estimate the parasitics of $def"; }

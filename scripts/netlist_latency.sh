@@ -2,7 +2,8 @@
 # Trigger latency of the top-level testbench's latency run on netlists
 # Usage: netlist_latency.sh [final|synth|STAGE]  (stage of both levels' netlists,
 #        final by default), or netlist_latency.sh TOP.v TILE.v
-# The top's netlist is taken from TOP_BUILD (build/inari_trg by default).
+# The netlists are taken from TOP_BUILD and TILE_BUILD (build/inari_trg and
+# build/trg_tile by default).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -24,7 +25,7 @@ else
     *) file=$stage.v ;;
   esac
   top=${TOP_BUILD:-$root/build/inari_trg}/$file
-  tile=$root/build/trg_tile/$file
+  tile=${TILE_BUILD:-$root/build/trg_tile}/$file
   name=$stage
 fi
 

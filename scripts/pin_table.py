@@ -254,7 +254,7 @@ def compare(level, reference_path, candidate_path):
         for line in changed[:6]:
             print(f"pin compare: {name} {line}")
     print(f"pin compare: {level}, {len(after)} pins of {candidate_path} against {len(before)} of "
-          f"{reference_path}, {pins} pins and {lines} table lines differ")
+          f"{reference_path}, {pins} pins and {lines} table lines differ, {'FAIL' if pins or lines else 'PASS'}")
     return pins == 0 and lines == 0
 
 
@@ -285,15 +285,16 @@ def main():
     level = os.environ.get("LEVEL", "")
     if level not in INTERFACES:
         raise SystemExit(f"pin table: LEVEL must be one of {', '.join(INTERFACES)}")
-    level_dir = os.environ.get("TOP_BUILD", "build/inari_trg") if level == "inari_trg" else f"build/{level}"
+    level_dir = os.environ.get("TOP_BUILD", "build/inari_trg") if level == "inari_trg" else \
+        os.environ.get("TILE_BUILD", "build/trg_tile")
     def_path = os.environ.get("DEF", os.path.join(level_dir, "6_final.def"))
     if len(sys.argv) == 3 and sys.argv[1] == "--check":
         sys.exit(0 if check(level, def_path, sys.argv[2]) else 1)
     if len(sys.argv) == 3 and sys.argv[1] == "--compare":
         sys.exit(0 if compare(level, def_path, sys.argv[2]) else 1)
     if len(sys.argv) != 1:
-        raise SystemExit("usage: LEVEL=trg_tile|inari_trg [TOP_BUILD=folder] [DEF=6_final.def] [OUT_DIR=folder] "
-                         "pin_table.py [--check APPLIED.def | --compare OTHER.def]")
+        raise SystemExit("usage: LEVEL=trg_tile|inari_trg [TOP_BUILD=folder] [TILE_BUILD=folder] [DEF=6_final.def] "
+                         "[OUT_DIR=folder] pin_table.py [--check APPLIED.def | --compare OTHER.def]")
     write_outputs(level, def_path, os.environ.get("OUT_DIR", f"build/views_work/{level}"))
 
 

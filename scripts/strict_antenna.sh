@@ -2,8 +2,8 @@
 # Antenna check of a level's GDS with a stricter form of the kit's deck, in
 # which a driver that only a higher metal joins gives a net no protection
 # Usage: strict_antenna.sh LEVEL [GDS]   (report in build/checks/antenna/LEVEL.lyrdb)
-# The top's GDS is taken from TOP_BUILD (build/inari_trg by default), and
-# ANTENNA_BUILD moves the report.
+# The GDS is taken from TOP_BUILD or TILE_BUILD (build/inari_trg and
+# build/trg_tile by default), and ANTENNA_BUILD moves the report.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +11,7 @@ level=${1:?usage: strict_antenna.sh LEVEL}
 decks=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 level_dir=$root/build/$level
 [ "$level" = inari_trg ] && level_dir=${TOP_BUILD:-$level_dir}
+[ "$level" = trg_tile ] && level_dir=${TILE_BUILD:-$level_dir}
 gds=${2:-$level_dir/6_final.gds}
 out=${ANTENNA_BUILD:-$root/build/checks/antenna}
 mkdir -p "$out"

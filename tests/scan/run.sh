@@ -2,8 +2,10 @@
 # Scan shift simulation through every chain of a stitched level
 # Usage: run.sh trg_tile|inari_trg [NETLIST [TILE NETLIST]]
 # Without a netlist the level's final netlist is taken, or else a netlist
-# written from its latest stitched layout stage. The top's build folder is
-# TOP_BUILD (build/inari_trg by default).
+# written from its latest stitched layout stage. The build folders are
+# TOP_BUILD and TILE_BUILD (build/inari_trg and build/trg_tile by default).
+# Spare flops that the spare_cells.txt beside a netlist lists are off the
+# chains and are not counted.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,6 +14,7 @@ build=${SCAN_BUILD:-$root/build/checks/scan}
 limit=${SCAN_TIMEOUT:-900}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
 top_build=${TOP_BUILD:-$root/build/inari_trg}
+tile_build=${TILE_BUILD:-$root/build/trg_tile}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$build"
@@ -20,7 +23,7 @@ build=$(cd "$build" && pwd)
 # Netlist of a level: final, or written from the latest stitched stage
 stitched_netlist() {
   local name=$1
-  local dir=$root/build/$name
+  local dir=$tile_build
   [ "$name" = inari_trg ] && dir=$top_build
   if [ -s "$dir/6_final.v" ]; then
     echo "$dir/6_final.v"
@@ -36,7 +39,7 @@ stitched_netlist() {
       if [ ! "$out" -nt "$dir/$stage.def" ]; then
         local lefs="read_lef $platform/lef/sg13g2_tech.lef; read_lef $platform/lef/sg13g2_stdcell.lef"
         lefs="$lefs; read_lef $platform/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef"
-        [ "$name" = inari_trg ] && lefs="$lefs; read_lef $root/build/trg_tile/trg_tile.lef"
+        [ "$name" = inari_trg ] && lefs="$lefs; read_lef $tile_build/trg_tile.lef"
         echo "$lefs; read_def $dir/$stage.def; write_verilog $out" > "$build/${base}_write.tcl"
         openroad -no_init -no_splash -exit "$build/${base}_write.tcl" > "$build/${base}_write.log" 2>&1 \
           || { echo "scan: could not write a netlist from $dir/$stage.def" >&2; return 1; }
@@ -71,6 +74,27 @@ count_kind() {
   sequential_cells "$1" | awk -v kind="$2" '$2 == kind' | wc -l
 }
 
+# Spare flops of a netlist from the spare_cells.txt beside it: the names of
+# the list's flops that the netlist holds as flops. A listed flop that the
+# netlist lacks fails the run.
+spare_flops() {
+  local list
+  list=$(dirname "$1")/spare_cells.txt
+  [ -s "$list" ] || return 0
+  awk '!/^#/ && $2 == "sg13g2_sdfrbpq_1" && $1 ~ /^spare_/ { print $1 }' "$list" > "$build/spare_listed.txt"
+  sequential_cells "$1" | awk 'NR == FNR { listed[$1] = 1; next }
+    $2 == "flop" { name = $3; sub(/^\\/, "", name); if (name in listed) { print name; found[name] = 1 } }
+    END { for (name in listed) if (!(name in found)) { print "missing " name; exit 1 } }' "$build/spare_listed.txt" -
+}
+
+show_spares() {
+  local count
+  count=$(echo "$2" | grep -c .)
+  [ "$count" -gt 0 ] || return 0
+  echo "scan $level: $count spare flops of $1 off the chains:"
+  echo "$2" | paste -sd ' ' | fmt -w 100 | sed 's/^/  /'
+}
+
 # Clock gate outputs as hierarchical references under dut, prefix $2
 gate_references() {
   sequential_cells "$1" | awk -v prefix="$2" 'NR == FNR { out[$1] = $3; next }
@@ -82,9 +106,12 @@ case "$level" in
     netlist=${2:-$(stitched_netlist trg_tile)} || { echo "scan $level: FAIL"; exit 1; }
     sources=("$netlist")
     define=""
-    expected=$(count_kind "$netlist" flop)
+    spares=$(spare_flops "$netlist") || { echo "scan $level: listed spare ${spares##*missing }, not in $netlist"; echo "scan $level: FAIL"; exit 1; }
+    spare_count=$(echo "$spares" | grep -c .)
+    expected=$(( $(count_kind "$netlist" flop) - spare_count ))
     latches=$(count_kind "$netlist" latch)
     gates=$(gate_references "$netlist" "")
+    tile_spares=""
     ;;
   inari_trg)
     netlist=${2:-$(stitched_netlist inari_trg)} || { echo "scan $level: FAIL"; exit 1; }
@@ -93,7 +120,10 @@ case "$level" in
     define="+define+SCAN_TOP"
     tiles=$(awk '$1 == "trg_tile" { print $2 }' "$netlist")
     tile_count=$(echo "$tiles" | wc -w)
-    expected=$(( $(count_kind "$netlist" flop) + tile_count * $(count_kind "$tile" flop) ))
+    spares=$(spare_flops "$netlist") || { echo "scan $level: listed spare ${spares##*missing }, not in $netlist"; echo "scan $level: FAIL"; exit 1; }
+    tile_spares=$(spare_flops "$tile") || { echo "scan $level: listed spare ${tile_spares##*missing }, not in $tile"; echo "scan $level: FAIL"; exit 1; }
+    spare_count=$(( $(echo "$spares" | grep -c .) + tile_count * $(echo "$tile_spares" | grep -c .) ))
+    expected=$(( $(count_kind "$netlist" flop) + tile_count * $(count_kind "$tile" flop) - spare_count ))
     latches=$(( $(count_kind "$netlist" latch) + tile_count * $(count_kind "$tile" latch) ))
     gates=$(gate_references "$netlist" ""; for name in $tiles; do gate_references "$tile" "$name."; done)
     ;;
@@ -141,6 +171,9 @@ echo "-v $cells/sg13g2_stdcell.v" >> "$files"
 echo "-v $cells/sg13g2_udp.v" >> "$files"
 echo "scan $level: ${sources[*]:0:2}"
 echo "scan $level: $expected flip-flops, $latches latches and $gate_count clock gates in the netlist"
+[ "$spare_count" -gt 0 ] && echo "scan $level: $spare_count spare flops besides, off the chains"
+show_spares "$level" "$spares"
+[ "$level" = inari_trg ] && show_spares "each of the $tile_count tiles" "$tile_spares"
 
 start=$SECONDS
 timeout "$limit" make -s -C "$root" -f tools/checks.mk scan-sim FILES="$files" LOG="$log" NETLIST=1
@@ -162,4 +195,8 @@ if [ "$total" != "$expected" ]; then
   echo "scan $level: FAIL, the chains hold $total flops and the netlist $expected flip-flops"
   exit 1
 fi
-echo "scan $level: PASS, every flip-flop on a chain and every clock gate open in shift"
+if [ "$spare_count" -gt 0 ]; then
+  echo "scan $level: PASS, every flip-flop but the $spare_count listed spares on a chain and every clock gate open in shift"
+else
+  echo "scan $level: PASS, every flip-flop on a chain and every clock gate open in shift"
+fi

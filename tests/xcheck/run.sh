@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Four-state check of inari_trg on the RTL or on the synthesized netlists
 # Usage: run.sh rtl [RTL folder] | run.sh netlist [TOP netlist] [TILE netlist]
-# Without a top netlist, 1_synth.v of TOP_BUILD (build/inari_trg by default) is taken.
+# Without netlists, 1_synth.v of TOP_BUILD and TILE_BUILD (build/inari_trg and
+# build/trg_tile by default) is taken.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -25,7 +26,7 @@ case "$kind" in
     netlist=0
     ;;
   netlist)
-    sources=("${2:-${TOP_BUILD:-$root/build/inari_trg}/1_synth.v}" "${3:-$root/build/trg_tile/1_synth.v}")
+    sources=("${2:-${TOP_BUILD:-$root/build/inari_trg}/1_synth.v}" "${3:-${TILE_BUILD:-$root/build/trg_tile}/1_synth.v}")
     netlist=1
     ;;
   *)
@@ -43,6 +44,18 @@ for file in "${sources[@]}" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_
 done
 echo "-v $cells/sg13g2_stdcell.v" >> "$files"
 echo "-v $cells/sg13g2_udp.v" >> "$files"
+
+# Spare flops have no clock and stay unknown. Their outputs are open, and the
+# bench judges the ports only, so they are named here and not checked.
+if [ "$kind" = netlist ]; then
+  for source in "${sources[@]}"; do
+    list=$(dirname "$source")/spare_cells.txt
+    [ -s "$list" ] || continue
+    spares=$(awk '!/^#/ && $2 == "sg13g2_sdfrbpq_1" && $1 ~ /^spare_/ { print $1 }' "$list")
+    echo "xcheck $kind: $(echo "$spares" | grep -c .) spare flops of $source expected unknown, from $list:"
+    echo "$spares" | paste -sd ' ' | fmt -w 100 | sed 's/^/  /'
+  done
+fi
 
 start=$SECONDS
 timeout "$limit" make -s -C "$root" -f tools/checks.mk xcheck-sim FILES="$files" LOG="$log" NETLIST=$netlist SEED=${XCHECK_SEED:-1}
