@@ -510,3 +510,15 @@ spare-frozen: $(TILE_SPARE)/spare_cells.txt $(TOP_SPARE)/spare_cells.txt
 	python3 scripts/spare_frozen.py $(TILE_SPARE)/spare_cells.txt signoff/trg_tile_spare.except.toml
 	python3 scripts/spare_frozen.py $(TOP_SPARE)/spare_cells.txt signoff/inari_trg_spare.except.toml
 .PHONY: spare-frozen
+
+# The router's command, for check scripts that start its sessions themselves
+print-pnr-tool:
+	@echo $(PNR_TOOL)
+.PHONY: print-pnr-tool
+
+# Pictures of the routed 1.2 levels, spare cells highlighted
+doc/img/%_spare.png: $(BUILD)/%_spare/6_final.odb flow/spare/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$*_spare TILE_DIR=$(BUILD)/trg_tile_spare IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	  IMAGE=$(BUILD)/$*_spare/spare.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads $(THREADS) flow/spare/image.tcl > $(BUILD)/$*_spare/spare_image.log 2>&1
+	convert $(BUILD)/$*_spare/spare.png -colors 32 PNG8:$@

@@ -776,7 +776,11 @@ band narrower than the reach) at the reach less 10 um, which it keeps for
 the group's own spread. Each group then takes free sites nearest its
 centre, widest cells first. It leaves out the rows that the edge of a
 placement region cuts (the tile's section regions), 5 um around each macro,
-hard placement blockages and the keep-out with 1 um around it. A flop needs
+hard placement blockages, the keep-out with 1 um around it, and 1 um around
+every clock wire and via on Metal1 and Metal2. A spare under a clock net's
+lowest wires made the router move that net to reach the spare's pins. In a
+first build of the top that lengthened a leaf from 592 to 652 um and broke
+the clock slew limit. A flop needs
 an unbroken gap of 35 sites, which is rare in the dense section regions, so
 a group's flops can stand well away from its centre. The spare map gives
 each group's largest cell distance and, for each cell, the largest distance
@@ -796,14 +800,14 @@ Level       Groups  Cells  Share of released  Area (um2)      Routed utilization
                            cells                              (released)
 ==========  ======  =====  =================  ==============  ===================
 Tile        22      462    1.4% of 33,033     6,626           72.8% (71.8%)
-Top         22      462    4.0% of 11,655     6,626           see release 1.2 run
+Top         21      441    3.8% of 11,655     6,325           see release 1.2 run
 ==========  ======  =====  =================  ==============  ===================
 
 The floorplan utilization (68% and 62%) does not change, since spares are
 placed after routing. The routed tile is 1.0 point fuller. At the top
 the share by count is above the 1 to 3% that we aimed for, because its
 free rows are spread in long bands that each need their own line of
-groups. By area it is 3.2% of the top's own cells.
+groups. By area it is 3.1% of the top's own cells (204,808 um2).
 
 Names
 -----

@@ -339,6 +339,42 @@ HIT_TIME decode that ignores address bits 8 to 15, which still reads 0). The
 bit 16 is tested at 0xFFFF and 0x10000, and the upper half's own wrap is
 not checked.
 
+Release 1.2 spare levels
+========================
+
+The tile and top of release 1.2 are the released tile and the 1.1 top with
+spare-cell groups (``build/trg_tile_spare``, ``build/inari_trg_spare``).
+The checks run on them through ``TILE_BUILD`` and ``TOP_BUILD``, and ``make
+signoff`` lists them as the ``spare_*`` steps, with the 1.2 top judged with
+the 1.2 tiles wherever a check reads the tile's netlist, parasitics or GDS.
+
+The scan check of each 1.2 database (``tests/scan/spare_database.sh``)
+demands every functional flop on a chain, as before, and names the spare
+flops, which are on no chain by design, with their count (44 in the tile,
+42 at the top). It takes the spare list from the level's
+``spare_cells.txt``, and a flop off a chain that the list does not name
+fails it. ``tests/scan/spare_bad_input.sh`` leaves one spare out of the
+list and passes only when the check then fails on that flop. The shift
+simulation and the four-state run name the spare flops they leave out: the
+spares have no clock, so they stay unknown, and their outputs are open. The
+four-state bench judges the ports only.
+
+The spare map (``scripts/spare_plan.py map``) fails on a group count other
+than the plan's, a group without its full mix, a spare in a macro, a hard
+blockage or the keep-out, a released cell moved, resized or removed, a new
+net other than a tie net, or a row point further from every group than the
+reach. ``tests/spare/bad_input.sh`` shows it failing with one group taken
+out and with one released cell moved by a site, and shows the timing-view
+comparison (``scripts/lib_compare.py``) failing on a view with one value
+80 ps off. The tile's 1.2 LEF is compared with 1.0's byte for byte.
+
+The top's clock insertion runs with the released tile's views, because its
+sessions read the tile from the released folder; the LEFs are equal and the
+timing views differ by at most 12.4 ps (``runs/spare_1_2.rst``). The 1.2
+netlists are proved equal to the sources of their starts by the
+equivalence checker (``spare_equivalence``): the tile with 3,293 registers
+against the RTL's 3,249, the 44 spares among them.
+
 Not yet run
 ===========
 

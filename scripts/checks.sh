@@ -4,35 +4,44 @@
 set -u
 cd "$(dirname "$0")/.."
 
-list=${1:?usage: checks.sh ci|signoff|eco}
+list=${1:?usage: checks.sh ci|signoff|eco|spare}
 logs=build/checks/$list
 mkdir -p "$logs"
-passed=0
-failed=0
-missed=()
+results=$logs/results.txt
+: > "$results"
 
+# Results go to a file, so that steps in lanes running side by side count
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "pass $name" >> "$results"
         echo "pass  $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        missed+=("$name")
+        echo "FAIL $name" >> "$results"
         echo "FAIL  $name ($((SECONDS - start)) s)"
         tail -n 30 "$logs/$name.log"
     fi
 }
 
+# A list of steps in the background, its output kept until the end
+lane() {
+    local name=$1
+    shift
+    "$@" > "$logs/lane_$name.out" 2>&1 &
+    lanes+=("$name")
+}
+lanes=()
+
 # Release 1.1: the ECO on the released top, its sign-off, and the same
 # project checks on it with the released tiles
-eco_checks() {
-    eco=build/inari_trg_eco
+eco_build() {
     step eco_flow make THREADS=4 inari_trg_eco-final inari_trg_eco-abstract
     step eco_flow_gate make THREADS=4 flow-gate-eco
-    step signoff_inari_trg_eco signoff run signoff/inari_trg_eco.toml ${SIGNOFF_ARGS:-}
+}
+eco_checks() {
+    eco=build/inari_trg_eco
     step eco_equivalence make -f Makefile -f tools/equiv.mk THREADS=4 equiv-inari_trg_eco-final
     step eco_floorplan env TOP_BUILD=$eco python3 scripts/check_floorplan.py --final --level inari_trg \
         --start-def build/inari_trg/2_floorplan.def
@@ -47,7 +56,97 @@ eco_checks() {
     step eco_pin_table env LEVEL=inari_trg DEF=build/inari_trg/6_final.def \
         python3 scripts/pin_table.py --compare "$eco/6_final.def"
     step pin_table_bad_input env PIN_TEST_BUILD=build/checks/eco/pins_bad bash tests/pins/run.sh
-    step eco_strict_antenna env TOP_BUILD=$eco ANTENNA_BUILD=build/checks/eco/antenna bash scripts/strict_antenna.sh inari_trg
+}
+eco_antenna() {
+    step eco_strict_antenna env TOP_BUILD=build/inari_trg_eco ANTENNA_BUILD=build/checks/eco/antenna \
+        bash scripts/strict_antenna.sh inari_trg
+}
+
+# Release 1.2: spare cells added to the released tile and the 1.1 top, and
+# the project's checks on both 1.2 levels with the 1.2 tiles
+spare_build() {
+    step spare_flow make THREADS=4 trg_tile_spare-final trg_tile_spare-abstract inari_trg_spare-final inari_trg_spare-abstract
+    step spare_map_trg_tile make THREADS=4 trg_tile_spare-map
+    step spare_map_inari_trg make THREADS=4 inari_trg_spare-map
+}
+signoffs_released() {
+    for level in trg_tile inari_trg inari_trg_eco; do
+        step "signoff_$level" signoff run "signoff/$level.toml" ${SIGNOFF_ARGS:-}
+    done
+}
+signoffs_spare() {
+    for level in trg_tile_spare inari_trg_spare; do
+        step "signoff_$level" signoff run "signoff/$level.toml" ${SIGNOFF_ARGS:-}
+    done
+}
+
+# The project's own checks on the final netlists and layouts of 1.0
+released_checks() {
+    step floorplan make THREADS=4 check-floorplan
+    step floorplan_bad_inputs bash scripts/test_check_floorplan.sh
+    step xcheck_rtl bash tests/xcheck/run.sh rtl
+    step xcheck_netlist bash tests/xcheck/run.sh netlist build/inari_trg/6_final.v build/trg_tile/6_final.v
+    step scan_trg_tile bash tests/scan/run.sh trg_tile
+    step scan_inari_trg bash tests/scan/run.sh inari_trg
+    step scan_bad_inputs make THREADS=4 test-scan-check
+    step flat_timing bash scripts/flat_timing.sh final final
+    for level in trg_tile inari_trg; do step "views_$level" make THREADS=4 "$level-views"; done
+    step netlist_latency bash scripts/netlist_latency.sh final
+    step loop_report_bad_inputs make THREADS=4 test-loop-report
+    step mutant_equiv make THREADS=4 mutant-equiv-tile5 mutant-equiv-tile19 mutant-equiv-tile21 mutant-equiv-top26
+    step antenna_bad_input bash tests/antenna/run.sh
+}
+released_antenna() {
+    for level in trg_tile inari_trg; do
+        step "strict_antenna_$level" bash scripts/strict_antenna.sh "$level"
+    done
+}
+
+spare_checks() {
+    tile=build/trg_tile_spare
+    top=build/inari_trg_spare
+    pnr_tool=$(make -s --no-print-directory print-pnr-tool)
+    spare_env="TILE_BUILD=$tile TOP_BUILD=$top PNR_TOOL=$pnr_tool THREADS=4"
+    step spare_map_bad_inputs env SPARE_TEST_BUILD=build/checks/spare/map_bad bash tests/spare/bad_input.sh
+    step spare_tile_lef cmp build/trg_tile/trg_tile.lef "$tile/trg_tile.lef"
+    for corner in slow typ fast; do
+        step "spare_tile_lib_$corner" python3 scripts/lib_compare.py build/trg_tile/trg_tile_$corner.lib "$tile/trg_tile_$corner.lib"
+    done
+    step spare_equivalence make -f Makefile -f tools/equiv.mk THREADS=4 equiv-spare
+    for level in trg_tile inari_trg; do
+        step "spare_floorplan_$level" env $spare_env python3 scripts/check_floorplan.py --final --level $level \
+            --start-def build/$level/2_floorplan.def
+        step "spare_scan_database_$level" env $spare_env SCAN_BUILD=build/checks/spare/scan_$level \
+            bash tests/scan/spare_database.sh $level
+        step "spare_scan_bad_input_$level" env $spare_env SPARE_TEST_BUILD=build/checks/spare/scan_bad_$level \
+            bash tests/scan/spare_bad_input.sh $level
+        step "spare_scan_shift_$level" env $spare_env SCAN_BUILD=build/checks/spare/shift_$level \
+            bash tests/scan/run.sh $level
+        step "spare_pin_table_$level" env LEVEL=$level DEF=build/$level/6_final.def \
+            python3 scripts/pin_table.py --compare "build/${level}_spare/6_final.def"
+    done
+
+    # Clock insertion: the top's sessions read the tile's views from the
+    # released tile, whose LEF the 1.2 tile's equals
+    step spare_views_trg_tile env $spare_env VIEWS_OUT=build/views_spare bash scripts/clock_insertion.sh trg_tile
+    step spare_views_inari_trg env TOP_BUILD=$top PNR_TOOL=$pnr_tool THREADS=4 VIEWS_OUT=build/views_spare \
+        bash scripts/clock_insertion.sh inari_trg
+    step spare_xcheck_netlist env XCHECK_BUILD=build/checks/spare/xcheck \
+        bash tests/xcheck/run.sh netlist "$top/6_final.v" "$tile/6_final.v"
+    step spare_flat_timing env $spare_env FLAT_BUILD=build/checks/spare/timing bash scripts/flat_timing.sh final final
+    step spare_netlist_latency env $spare_env LATENCY_BUILD=build/checks/spare/latency bash scripts/netlist_latency.sh final
+}
+
+spare_antenna() {
+    for level in trg_tile inari_trg; do
+        step "spare_strict_antenna_$level" env TILE_BUILD=build/trg_tile_spare TOP_BUILD=build/inari_trg_spare \
+            ANTENNA_BUILD=build/checks/spare/antenna_$level bash scripts/strict_antenna.sh $level
+    done
+}
+antennas() {
+    released_antenna
+    eco_antenna
+    spare_antenna
 }
 
 case "$list" in
@@ -83,38 +182,50 @@ ci)
     step eco_function signoff run signoff/inari_trg_eco.toml --only "${SIGNOFF_ECO_FUNCTION:-lock,design}" \
         --out build/signoff/inari_trg_eco.function
     step eco_equivalence make -f Makefile -f tools/equiv.mk THREADS=4 equiv-inari_trg_eco-route
+
+    # Release 1.2: the tile's spares through detailed routing and its map,
+    # and the map check on bad inputs. The top's spares start from the
+    # ECO's final stage, which CI leaves to the sign-off list.
+    step spare_tile_flow make THREADS=4 trg_tile_spare-final trg_tile_spare-map
+    step spare_map_bad_inputs env SPARE_TEST_BUILD=build/checks/ci/spare_map_bad bash tests/spare/bad_input.sh
     ;;
 signoff)
-    # Every level from its sources to GDS, then the sign-off command, tile first
+    # Every build: release 1.0 from its sources to GDS, the 1.1 ECO, the 1.2
+    # spares
     step flow make THREADS=4 trg_tile-final inari_trg-final
     step flow_gate make THREADS=4 flow-gate
-    for level in trg_tile inari_trg; do
-        step "signoff_$level" signoff run "signoff/$level.toml" ${SIGNOFF_ARGS:-}
-    done
+    eco_build
+    spare_build
 
-    # The project's own checks on the final netlists and layouts
-    step floorplan make THREADS=4 check-floorplan
-    step floorplan_bad_inputs bash scripts/test_check_floorplan.sh
-    step xcheck_rtl bash tests/xcheck/run.sh rtl
-    step xcheck_netlist bash tests/xcheck/run.sh netlist build/inari_trg/6_final.v build/trg_tile/6_final.v
-    step scan_trg_tile bash tests/scan/run.sh trg_tile
-    step scan_inari_trg bash tests/scan/run.sh inari_trg
-    step scan_bad_inputs make THREADS=4 test-scan-check
-    step flat_timing bash scripts/flat_timing.sh final final
-    for level in trg_tile inari_trg; do step "views_$level" make THREADS=4 "$level-views"; done
-    step netlist_latency bash scripts/netlist_latency.sh final
-    step loop_report_bad_inputs make THREADS=4 test-loop-report
-    step mutant_equiv make THREADS=4 mutant-equiv-tile5 mutant-equiv-tile19 mutant-equiv-tile21 mutant-equiv-top26
-    step antenna_bad_input bash tests/antenna/run.sh
-    for level in trg_tile inari_trg; do
-        step "strict_antenna_$level" bash scripts/strict_antenna.sh "$level"
-    done
+    # The five sign-offs in two lanes, and the strict antenna checks in a
+    # third, beside the project's other checks. Each top follows the tile
+    # that its levels check reads. Two lanes keep at most two tops' rule
+    # decks in memory at once.
+    lane released signoffs_released
+    lane spare signoffs_spare
+    lane antennas antennas
 
+    released_checks
     eco_checks
+    spare_checks
+    wait
+    for name in "${lanes[@]}"; do
+        cat "$logs/lane_$name.out"
+    done
     ;;
 eco)
     # The release 1.1 part of the sign-off list alone, on a built release 1.0
+    eco_build
+    step signoff_inari_trg_eco signoff run signoff/inari_trg_eco.toml ${SIGNOFF_ARGS:-}
     eco_checks
+    eco_antenna
+    ;;
+spare)
+    # The release 1.2 part alone, on built releases 1.0 and 1.1
+    spare_build
+    signoffs_spare
+    spare_checks
+    spare_antenna
     ;;
 *)
     echo "unknown list: $list"
@@ -122,6 +233,8 @@ eco)
     ;;
 esac
 
-echo "$list: ${missed[*]:-nothing} missed"
+passed=$(grep -c '^pass ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
+echo "$list: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')missed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

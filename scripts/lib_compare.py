@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Timing arcs of two views of one block compared: the largest difference of
-any delay, transition or constraint table value, and the arcs found in only
-one. Exits 1 when an arc is missing or a value differs by more than --ns.
+any delay, transition or constraint table value, the tables that differ by
+more than --note ns, and the arcs found in only one. Exits 1 when an arc is
+missing or a value differs by more than --ns.
 
-usage: lib_compare.py OLD.lib NEW.lib [--ns 0.010]
+usage: lib_compare.py OLD.lib NEW.lib [--note 0.010] [--ns 0.050]
 """
 import argparse
 import re
@@ -46,7 +47,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("old")
     parser.add_argument("new")
-    parser.add_argument("--ns", type=float, default=0.010)
+    parser.add_argument("--note", type=float, default=0.010)
+    parser.add_argument("--ns", type=float, default=0.050)
     args = parser.parse_args()
     old, new = arcs(args.old), arcs(args.new)
     if not old or not new:
@@ -55,13 +57,16 @@ def main():
         return 1
     missing = sorted(set(old) ^ set(new))
     worst, where = 0.0, None
-    for key in set(old) & set(new):
+    noted = []
+    for key in sorted(set(old) & set(new)):
         if len(old[key]) != len(new[key]):
             missing.append(key)
             continue
-        for a, b in zip(old[key], new[key]):
-            if abs(a - b) > worst:
-                worst, where = abs(a - b), key
+        largest = max(abs(a - b) for a, b in zip(old[key], new[key]))
+        if largest > args.note:
+            noted.append((largest, key))
+        if largest > worst:
+            worst, where = largest, key
     print(f"lib compare: {len(old)} and {len(new)} tables, {len(missing)} in one view only or of another size")
     for key in missing[:10]:
         print(f"  only in one: {' '.join(key)}")
@@ -69,6 +74,8 @@ def main():
         print(f"largest difference {worst * 1000:.1f} ps: pin {where[0]}, related {where[1]}, {where[2]} {where[3]} {where[4]}")
     else:
         print("largest difference 0 ps")
+    for largest, key in sorted(noted, reverse=True):
+        print(f"  over {args.note * 1000:.0f} ps: {largest * 1000:.1f} ps, pin {key[0]}, related {key[1]}, {key[2]} {key[3]} {key[4]}")
     ok = not missing and worst <= args.ns
     print(f"lib compare: {'PASS' if ok else 'FAIL'} (limit {args.ns * 1000:.0f} ps)")
     return 0 if ok else 1

@@ -262,6 +262,35 @@ def plan(points, rectangles, reach):
     return sorted(centres, key=lambda c: (round(c[1], 3), round(c[0], 3)))
 
 
+def clock_wire_boxes(design, layers=("Metal1", "Metal2"), margin=1.0):
+    """Boxes round the clock nets' wires and vias on the lowest layers: a spare
+    there would take the access to a clock pin or push a clock wire aside."""
+    text, units = design["text"], design["units"]
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    boxes = []
+    for entry in section.group(1).split(";\n"):
+        if "+ USE CLOCK" not in entry:
+            continue
+        routed = re.split(r"\+ ROUTED\b", entry, maxsplit=1)
+        if len(routed) < 2:
+            continue
+        for statement in re.split(r"\bNEW\b", routed[1]):
+            words = statement.split()
+            if not words or words[0] not in layers:
+                continue
+            statement = re.sub(r"RECT\s*\([^)]*\)", "", statement)
+            points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", statement)
+            if not points or "*" in points[0]:
+                continue
+            x0, y0 = float(points[0][0]) / units, float(points[0][1]) / units
+            x1, y1 = x0, y0
+            if len(points) > 1:
+                x1 = x0 if points[1][0] == "*" else float(points[1][0]) / units
+                y1 = y0 if points[1][1] == "*" else float(points[1][1]) / units
+            boxes.append((min(x0, x1) - margin, min(y0, y1) - margin, max(x0, x1) + margin, max(y0, y1) + margin))
+    return boxes
+
+
 class FreeSites:
     """Free site gaps of each row: the row less placed cells (fill aside),
     macros with a margin, hard placement blockages, the keep-out and the
@@ -293,7 +322,7 @@ class FreeSites:
                 w, h = h, w
             margin = MACRO_MARGIN_UM if info["class"] == "BLOCK" else 0.0
             take(x - margin, y - margin, x + w + margin, y + h + margin)
-        for box in design["blockages"]:
+        for box in design["blockages"] + clock_wire_boxes(design):
             take(*box)
         if keepout > 0:
             x0, y0, x1, y1 = design["die"]

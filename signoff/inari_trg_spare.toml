@@ -26,8 +26,8 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 462
-max = 462
+min = 441
+max = 441
 
 [[mode]]
 name = "func"

@@ -46,9 +46,10 @@ for {set round 1} {$round <= 3} {incr round} {
   route 8_2_route antenna$round
 }
 
-# Clock nets of the release that the router took on a detour, with their
-# pins unchanged, are wired again once the rest has settled: a leaf that
-# had grown from 516 to 816 um broke the clock slew limit
+# Released clock nets that came out longer, with their pins unchanged, are
+# wired again once the tie nets have settled. The spares have no clock, so a
+# clock net has no reason to grow: at the top a leaf of 592 um that grew to
+# 652 um broke the clock slew limit at the typical corner.
 set start_wires [dict create]
 set in [open $build_dir/8_1_spare.clock_wires.txt]
 foreach line [split [string trim [read $in]] "\n"] {
@@ -56,32 +57,36 @@ foreach line [split [string trim [read $in]] "\n"] {
   dict set start_wires $name [list $pins $length]
 }
 close $in
-set detours {}
-dict for {name state} $start_wires {
-  lassign $state pins length
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getITerms]] != $pins} continue
-  if {[[$net getWire] getLength] > 1.2 * $length + 20 * [$block getDbUnitsPerMicron]} {
-    lappend detours $net
+set dbu [$block getDbUnitsPerMicron]
+proc grown_clock_nets {} {
+  set grown {}
+  dict for {name state} $::start_wires {
+    lassign $state pins length
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [llength [$net getITerms]] != $pins} continue
+    if {[[$net getWire] getLength] > 1.02 * $length + 2 * $::dbu} {
+      lappend grown $net
+    }
   }
+  return $grown
 }
-count clock_detours [llength $detours]
-if {[llength $detours]} {
+set grown [grown_clock_nets]
+count clock_nets_grown [llength $grown]
+for {set round 1} {$round <= 2 && [llength $grown]} {incr round} {
   remove_fillers
   global_route -start_incremental
-  foreach net $detours {
+  foreach net $grown {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental -congestion_report_file $build_dir/8_2_route.congestion.rpt
-  route 8_2_route clocks
-  set still 0
-  foreach net $detours {
-    lassign [dict get $start_wires [$net getName]] pins length
-    if {[[$net getWire] getLength] > 1.2 * $length + 20 * [$block getDbUnitsPerMicron]} {
-      incr still
-    }
-  }
-  count clock_detours_left $still
+  route 8_2_route clocks$round
+  set grown [grown_clock_nets]
+  count clock_nets_grown_$round [llength $grown]
+}
+foreach net $grown {
+  lassign [dict get $start_wires [$net getName]] pins length
+  puts [format "spare route: %s %.1f um, released %.1f um" [$net getName] \
+    [expr {[[$net getWire] getLength] / double($dbu)}] [expr {$length / double($dbu)}]]
 }
 
 close $figures

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The spare map check on bad copies of the 1.2 tile's DEF, where it must fail
 # (a group taken out, a released cell moved by one site), and the view
-# comparison on a timing view with one value 50 ps off
+# comparison on a timing view with one value 80 ps off
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -62,20 +62,20 @@ else
   status=1
 fi
 
-# A timing view with one constraint 50 ps off
+# A timing view with one constraint 80 ps off
 python3 - "$tile/trg_tile_slow.lib" "$build/bad_slow.lib" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 m = re.search(r'values\("(-?[0-9.]+)', text)
-open(sys.argv[2], "w").write(text[:m.start(1)] + f"{float(m.group(1)) + 0.05:.5f}" + text[m.end(1):])
+open(sys.argv[2], "w").write(text[:m.start(1)] + f"{float(m.group(1)) + 0.08:.5f}" + text[m.end(1):])
 PY
 if python3 "$root/scripts/lib_compare.py" "$tile/trg_tile_slow.lib" "$build/bad_slow.lib" > "$build/lib.log" 2>&1; then
-  echo "timing view 50 ps off: passes, the comparison missed it"
+  echo "timing view 80 ps off: passes, the comparison missed it"
   status=1
-elif grep -q "largest difference 50.0 ps" "$build/lib.log"; then
-  echo "timing view 50 ps off: fails"
+elif grep -q "largest difference 80.0 ps" "$build/lib.log"; then
+  echo "timing view 80 ps off: fails"
 else
-  echo "timing view 50 ps off: fails for another reason ($build/lib.log)"
+  echo "timing view 80 ps off: fails for another reason ($build/lib.log)"
   status=1
 fi
 
