@@ -63,13 +63,13 @@ else
 fi
 
 # A timing view with one constraint 80 ps off
-python3 - "$tile/trg_tile_slow.lib" "$build/bad_slow.lib" <<'PY'
+python3 - "$root/build/trg_tile/trg_tile_slow.lib" "$build/bad_slow.lib" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 m = re.search(r'values\("(-?[0-9.]+)', text)
 open(sys.argv[2], "w").write(text[:m.start(1)] + f"{float(m.group(1)) + 0.08:.5f}" + text[m.end(1):])
 PY
-if python3 "$root/scripts/lib_compare.py" "$tile/trg_tile_slow.lib" "$build/bad_slow.lib" > "$build/lib.log" 2>&1; then
+if python3 "$root/scripts/lib_compare.py" "$root/build/trg_tile/trg_tile_slow.lib" "$build/bad_slow.lib" > "$build/lib.log" 2>&1; then
   echo "timing view 80 ps off: passes, the comparison missed it"
   status=1
 elif grep -q "largest difference 80.0 ps" "$build/lib.log"; then
