@@ -12,6 +12,103 @@ Figures name the run that made them. Unless said otherwise that is
 sign-off 3 of ``f8e9b54`` (``runs/signoff_release.rst``) or the records in
 ``runs/`` named beside them.
 
+Release 1.2
+===========
+
+Release 1.2 adds groups of spare cells to both levels, so that a later
+logic fix can be made in metal only (``doc/spec.rst``, Spare cells). The
+function does not change. The groups were put into the released routed
+databases, the 1.0 tile and the 1.1 top, on sites that fill had taken, with
+no released cell moved or resized (``runs/spare_1_2.rst``). For the chip the
+block is the same in every respect but its base layers, contents and
+leakage:
+
+====================  ========================================  ====================================
+Item                  In release 1.2                            Run
+====================  ========================================  ====================================
+Function, registers   as 1.1                                    sign-off equiv, rtl; ``spare_``
+                                                                equivalence
+Pins                  equal to 1.0 at both levels, position,    ``spare_pin_table_`` steps, sign-off
+                      layer and size                            ``frozen`` (pins, pin order)
+Outline, keep-out     equal to 1.0; the keep-out is free in     sign-off ``frozen`` (outline),
+                      the LEF and the GDS                       ``spare_floorplan_inari_trg``
+Supplies              same straps and pins                      sign-off ``grid``, ``ir``
+Tile LEF              the same file as 1.0's                    ``spare_tile_lef``
+Tile timing views     rebuilt; at most 12.4 ps from 1.0's       ``spare_tile_lib_`` steps
+Top's views           all rebuilt from the 1.2 database         ``make handoff`` manifest
+GDS, netlists, SPEF   rebuilt at both levels, spares and tie    ``make handoff`` manifest
+                      nets added
+Leakage               14.7 nW a group at the slow corner;       kit Liberty; sign-off ``power``
+                      0.32 uW a tile, 0.31 uW at the top;       (release 1.2 run)
+                      at typical, sign-off reads 6.1 to 6.2 uW
+                      a tile and 4.46 to 4.53 uW at the top
+Scan chains           unchanged; spare flops on no chain        ``spare_scan_database_`` steps
+====================  ========================================  ====================================
+
+The views of ``make handoff`` in the release 1.2 run (manifest of
+``5f70758``, SHA-256 shortened to 16 digits):
+
+===========================  ==================  ============
+File                         SHA-256                    Bytes
+===========================  ==================  ============
+``trg_tile.gds``             4c11f42339fb6edf      40,910,440
+``trg_tile.lef``             1c0fba4487562420          46,491
+``trg_tile.v``               77d26cf2e125b8d9       8,005,463
+``trg_tile_fast.lib``        f4680d1cba7f34bc         335,858
+``trg_tile_fast.spef``       6dbf5d8c14ef93ec      43,432,205
+``trg_tile_func.sdc``        a6caadd59bed1efa          32,430
+``trg_tile_pins.csv``        ad824bac03b16e42           6,989
+``trg_tile_pins.rst``        30018981d2dd1ebb          10,725
+``trg_tile_pins.tcl``        77c16a3ded251fef          11,427
+``trg_tile_power.v``         7ccc978ea41a646f       9,580,163
+``trg_tile_shift.sdc``       157e0f35bce69a39          32,522
+``trg_tile_slow.lib``        6ce6382925deefc6         336,190
+``trg_tile_slow.spef``       9f998e7e57a37079      43,432,205
+``trg_tile_spare_map.csv``   3c33d86a5cd8eb3e          32,785
+``trg_tile_typ.lib``         d032bb26bfeda0ad         336,200
+``inari_trg.gds``            6fdd382654ee4bac      65,374,138
+``inari_trg.lef``            230318b24645fc69         118,805
+``inari_trg.v``              65f14deeffe66e44       2,561,132
+``inari_trg_fast.lib``       f9dc9678602b0032         787,648
+``inari_trg_fast.spef``      9e0e6a60eb767220      29,400,904
+``inari_trg_func.sdc``       468ebe4ed23bb4ff         162,825
+``inari_trg_pins.csv``       38e50eb1b785112e          17,922
+``inari_trg_pins.rst``       2bee10cf752437bc          26,735
+``inari_trg_pins.tcl``       3f15baf887299fd9          29,219
+``inari_trg_power.v``        4dfff5e7f4f4c128       3,467,454
+``inari_trg_shift.sdc``      dd4022ad667562a1         163,885
+``inari_trg_slow.lib``       01b8a090135e8652         774,709
+``inari_trg_slow.spef``      df78ea84da7ee451      29,400,904
+``inari_trg_spare_map.csv``  ca8831ccb517091a          31,563
+``inari_trg_typ.lib``        a87662eba82988ea         790,068
+===========================  ==================  ============
+
+The top's LEF and both SDCs have the same checksums as in 1.1, and the
+tile's LEF is the same file as in 1.0. Every other view is rebuilt.
+
+The timing views carry no leakage figure, as in 1.0. The spares' leakage is
+the kit's state-averaged figure of their cells: 22 groups in each tile and
+21 at the top, 109 groups in the block, 1.6 uW at the slow corner and
+0.39 uW at the typical corner.
+
+Using a spare
+-------------
+
+Each level's spare map (``LEVEL_spare_map.csv`` in the hand-off) lists every
+group with its centre and every cell with its place. A spare is named
+``spare_<level>_g<NN>_<kind>_<k>`` and is free while all its inputs are on
+its group's tie nets (``spare_<level>_g<NN>_lo_<k>``, ``_hi_0``). A fix
+takes the nearest free cell of the kind it needs, moves the cell's inputs
+from the tie nets to its own nets and wires its output, in metal and vias
+only. The groups lie within 160 um of every row point in a tile and 290 um
+at the top, a reach set so that two legs of wire and the spare's own delay
+cost under the slack of nine paths in ten at the slow corner. A spare flop
+has no clock and stands on no chain: a fix that uses one wires ``CLK`` to a
+leaf of its clock, ``RESET_B`` to its domain's synchronized reset, checks
+hold and the new register's clock insertion, and stitches it into a chain
+or lists it as unscanned. A fix inside the tile lands in all four tiles.
+No metal-only fix has been tried on these spares.
+
 Release 1.1
 ===========
 

@@ -800,11 +800,13 @@ Level       Groups  Cells  Share of released  Area (um2)      Routed utilization
                            cells                              (released)
 ==========  ======  =====  =================  ==============  ===================
 Tile        22      462    1.4% of 33,033     6,626           72.8% (71.8%)
-Top         21      441    3.8% of 11,655     6,325           see release 1.2 run
+Top         21      441    3.8% of 11,655     6,325           66.2% (65.7%)
 ==========  ======  =====  =================  ==============  ===================
 
 The floorplan utilization (68% and 62%) does not change, since spares are
-placed after routing. The routed tile is 1.0 point fuller. At the top
+placed after routing. The routed tile is 1.0 point fuller and the top 0.5
+point, the top's counted as the floorplan counts it (own cells and SRAMs
+over the core less the tiles and the keep-out). At the top
 the share by count is above the 1 to 3% that we aimed for, because its
 free rows are spread in long bands that each need their own line of
 groups. By area it is 3.1% of the top's own cells (204,808 um2).

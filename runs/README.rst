@@ -87,8 +87,40 @@ release 1.0, feaa049       inari_trg  PASS      0.206    0.081  30/30   0    249
 release 1.1, 6df56c5       trg_tile   PASS      0.223    0.082  28/28   0    490,481     release_1_1.rst
 release 1.1, 6df56c5       inari_trg  PASS      0.206    0.081  30/30   0    249,747     release_1_1.rst
 release 1.1, 6df56c5       ECO top    PASS      0.231    0.057  31/31   0    261,377     release_1_1.rst
+spare 1, 8508672 (dev)     1.2 tile   FAIL      0.232    0.082  28/30   0    497,107     spare_1_2.rst
+spare 1, 8508672 (dev)     1.2 top    FAIL      n/a      n/a    20/23   n/a  n/a         spare_1_2.rst
+spare 2, 8508672 (dev)     1.2 tile   PASS      0.232    0.082  29/29   0    497,107     spare_1_2.rst
+spare 3, 5f70758 (dev)     1.2 top    stopped   0.229    0.057  22/22   n/a  n/a         spare_1_2.rst
+release 1.2, 5f70758       trg_tile   PASS      0.223    0.082  28/28   0    490,481     release_1_2.rst
+release 1.2, 5f70758       inari_trg  PASS      0.206    0.081  30/30   0    249,747     release_1_2.rst
+release 1.2, 5f70758       ECO top    PASS      0.231    0.057  31/31   0    261,377     release_1_2.rst
+release 1.2, 5f70758       1.2 tile   PASS      0.232    0.082  29/29   0    497,107     release_1_2.rst
+release 1.2, 5f70758       1.2 top    PASS      0.229    0.057  31/31   0    267,700     release_1_2.rst
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 
+The development sign-offs of 1.2: spare 1 of the tile failed ``frozen``
+with logic and clock tree kept (44 spare flops counted as added registers,
+now listed as generated exceptions) and ``record``; spare 1 of the top,
+built before the spares were kept off the clock wires, failed ``clocks``
+(157 ps of slew at the typical corner on a snapshot leaf) and could not run
+``lvs`` and ``drc`` while the tile's run was being redone. Spare 3 of the
+top was stopped after its lvs to leave memory to the release run; every
+check it reached passed.
+
+
+Release 1.2 spare stages (``spare_1_2.rst``), on the released routed
+databases; timing from the flow's scaled extraction, hold at the fast
+corner, DRC from the router's check.
+
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+Run                              Level      Stage      WNS      TNS      Hold    Overflow  DRC    Area um2    Record
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+spare 1, lattice centres         trg_tile   final      0.170    0        0.083   n/a       0      497,107     spare_1_2.rst
+spare 1, lattice centres         inari_trg  final      0.244    0        0.095   n/a       0      n/a         spare_1_2.rst
+spare 2, clock leaves rewired    inari_trg  route      n/a      n/a      n/a     n/a       0      n/a         spare_1_2.rst
+spare 3, off the clock wires     trg_tile   final      0.170    0        0.083   n/a       0      497,107     spare_1_2.rst
+spare 3, off the clock wires     inari_trg  final      0.258    0        0.096   n/a       0      n/a         spare_1_2.rst
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
 
 Records of checks and trials outside the flow's runs: ``exceptions.rst``
 (every timing exception read against the routed design), ``scan.rst`` (scan

@@ -32,6 +32,22 @@ inari_trg_eco,setup_slack_ns,0.231386
 inari_trg_eco,synth_cells,6395
 inari_trg_eco,timed_endpoints,18900
 inari_trg_eco,wire_length_um,1.64936e+06
+inari_trg_spare,bench_readout_cycles,3072
+inari_trg_spare,bench_samples_per_cycle,2
+inari_trg_spare,bench_trigger_latency,35
+inari_trg_spare,cell_area_um2,267702
+inari_trg_spare,core_area_um2,4.08029e+06
+inari_trg_spare,die_area_um2,4.11522e+06
+inari_trg_spare,excepted_endpoints,6980
+inari_trg_spare,exceptions,16
+inari_trg_spare,hold_slack_ns,0.057043
+inari_trg_spare,max_delays_ns,66.667
+inari_trg_spare,period_ns,6.667
+inari_trg_spare,power_mw,215.116
+inari_trg_spare,setup_slack_ns,0.229109
+inari_trg_spare,synth_cells,6395
+inari_trg_spare,timed_endpoints,18900
+inari_trg_spare,wire_length_um,1.65484e+06
 trg_tile,bench_readout_cycles,3072
 trg_tile,bench_samples_per_cycle,2
 trg_tile,bench_trigger_latency,35
@@ -48,3 +64,19 @@ trg_tile,setup_slack_ns,0.223385
 trg_tile,synth_cells,29965
 trg_tile,timed_endpoints,19243
 trg_tile,wire_length_um,1.09075e+06
+trg_tile_spare,bench_readout_cycles,3072
+trg_tile_spare,bench_samples_per_cycle,2
+trg_tile_spare,bench_trigger_latency,35
+trg_tile_spare,cell_area_um2,497107
+trg_tile_spare,core_area_um2,682721
+trg_tile_spare,die_area_um2,696289
+trg_tile_spare,excepted_endpoints,6494
+trg_tile_spare,exceptions,6
+trg_tile_spare,hold_slack_ns,0.081507
+trg_tile_spare,max_delays_ns,23.3335
+trg_tile_spare,period_ns,6.667
+trg_tile_spare,power_mw,47.6926
+trg_tile_spare,setup_slack_ns,0.232085
+trg_tile_spare,synth_cells,29965
+trg_tile_spare,timed_endpoints,19243
+trg_tile_spare,wire_length_um,1.09796e+06

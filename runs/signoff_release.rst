@@ -69,8 +69,10 @@ Router DRC, sign-off DRC        0, 0         0, 0
 Cells placed                    33,033       11,085
 ==============================  ===========  ===========
 
-The top's power counts each tile with the 47.68 mW of the tile's own run,
-and the SRAMs take 193 mW of it.
+The top's power counts each tile with the 47.68 mW of the tile's own run.
+The sign-off report's macro power (193.13 mW in the release 1.2 run's 1.0
+top) is the four tiles (4 x 47.68 = 190.73 mW) and the eight SRAMs
+together, so the SRAMs take 2.40 mW of the top's 212.77 mW.
 
 The project's own checks on the same build:
 
