@@ -23,7 +23,7 @@ A dry run of ``.ci/run`` in a fresh clone of ``d2c0c9a`` with an empty
 The 1.2 steps took 96 s of it (the tile's spares through detailed routing
 and its map, 65 s; the map's bad inputs, 31 s). The rest took longer than
 the 24 minutes of the 1.1 dry run, the function sign-offs (23 minutes) and
-the ECO route (20 minutes) most of all, so CI is well above 30 minutes
+the ECO route (17 minutes) most of all, so CI is well above 30 minutes
 without the 1.2 top, which it leaves to ``make signoff``. The first dry
 run, of ``e13a476`` during the release run, failed one step: the map's
 bad-input test read the 1.2 tile's timing view, which CI does not build;
