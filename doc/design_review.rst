@@ -614,3 +614,196 @@ those of ``signoff/trg_tile_spare.toml`` and ``signoff/inari_trg_spare.toml``;
      - defect
      - The section now says that indices start at 0. Open: the map has no
        used or free column; a fix must write its own map again.
+
+Release 1.3
+===========
+
+Release 1.3 (``REVISION`` at 0x0009, made in metal on the spares of the
+routed 1.2 top) was reviewed on the requirements, the plan and the change
+to the interface description and the specification (Revision, Metal-only
+fix) before any script ran. The reviewer worked the cases below through
+them. Rows name the run that covers a finding, or say open and why.
+Sign-off checks are those of ``signoff/inari_trg_metal.toml``; ``metal_``
+steps are those of the sign-off list in ``scripts/checks.sh``; the register
+run is the testbench's ``registers`` run on the 1.3 sources, which sign-off
+also runs on the routed 1.3 netlist (gatesim).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 36 8 34
+
+   * - ID
+     - Case
+     - Finding
+     - Severity
+     - Covered by
+   * - R13-1
+     - Read of 0x0009 in the first cycle after each reset
+     - The term has no reset of its own and rests on ``request_q``,
+       ``cfg_ack``, ``ack_delayed`` and ``status_wait`` being cleared. A
+       reused net with a core qualifier would hold the read in a core
+       reset.
+     - minor
+     - Register run: reads in the first cycle after ``rst_cfg_n`` rises,
+       after ``clk_cfg`` resets that cut a status read, after and during a
+       core reset. The reused nets are proved over the 21 port register
+       outputs alone (``scripts/metal_patch.py check``), so no core
+       signal is in the term. A ``rst_cfg_n`` in the acknowledge cycle of
+       a 0x0009 read is not run.
+   * - R13-2
+     - The exact read-accept term
+     - "Request valid" could be read as ``request_q``, which would return
+       0x103 in the two edges after an acknowledge and in a write's
+       acknowledge.
+     - minor
+     - The specification (Revision) now gives the term in full. The
+       binding check proves the patch's term equal to it over all
+       2,097,152 values of its 21 register outputs; sign-off's equiv and
+       rtl checks prove the routed netlist against the 1.3 sources.
+       Register run: writes of 0xFFFFFFFF and 0 to 0x0009, then reads.
+   * - R13-3
+     - Write to 0x0009 during a commit
+     - The outcome of a write to ``ID``, ``REVISION`` or an unmapped
+       address while a commit is in flight was not stated.
+     - minor
+     - Interface description, Requests that meet: acknowledged at once
+       and ignored, as the RTL does (``ack_next`` waits only for shadow
+       and ``COMMIT`` writes). Not simulated during a commit.
+   * - R13-4
+     - Aliases of 0x0009
+     - The first text called every alias with bits [15:4] unmapped, but
+       0x0019 is ``THR_1`` and 0x0029 a ``COEF`` register.
+     - defect
+     - Text corrected (decoded on all 16 bits, so no other address
+       returns it). Register run: 0x0009 with each bit 4 to 15 set reads
+       0 or, at 0x0019 and 0x0029, its own shadow value; 0x000A to
+       0x000F read 0.
+   * - R13-5
+     - Read of 0x0009 with a handshake in flight
+     - The port holds one request at a time, so a read cannot meet a
+       status read, only the tail of its handshake or a commit.
+     - minor
+     - "In flight" now means a handshake that is not yet idle. Register
+       run: a ``REVISION`` read right after a status read's acknowledge
+       with ``cfg_req`` held, and one while a commit is in flight, each
+       as fast as the ``ID`` read.
+   * - R13-6
+     - Spares within reach of the register block
+     - A term from 21 register outputs needs about 25 gates, more NOR2
+       than the two groups near the block hold.
+     - minor
+     - Two released nets carry 16 of the 21 literals; the binding check
+       proves the product. The patch is 10 cells (2 NAND2, 5 NOR2,
+       3 inverters) on groups g06 and g13, three of them on spares of
+       another kind with a tied input. Longest leg 239.9 um against
+       246 um (``runs/metal_1_3.rst``).
+   * - R13-7
+     - Setup, hold, slew and load of the new legs
+     - At 40 ns setup is not at risk; a drive-1 spare on a long leg may
+       break the slew or capacitance limit, and released nets gain load.
+     - minor
+     - Sign-off electrical and slack on the 1.3 top (both modes, slow
+       and fast), and the ``clk_cfg`` paths through the new logic named
+       with their slack in the run record. A per-leg slew table is not
+       made; no leg breaks a limit in sign-off.
+   * - R13-8
+     - Released wires moved by the router
+     - The router can move clock, port and tile-boundary wires to make
+       room, and a check of the changed nets alone would miss it.
+     - major
+     - Full sign-off timing on the 1.3 database; clock nets that grew are
+       wired again by the route stage (none grew); the spare map lists
+       the released nets whose wiring changed. Not held fixed: the
+       router was not told to keep released wires, so 256 released nets
+       changed wiring (``runs/metal_1_3.rst``).
+   * - R13-9
+     - Crossing into ``cfg_rdata``
+     - The snapshot crossing ends on the three changed registers; an
+       exception through the old ``D`` net would stop covering it.
+     - question
+     - Sign-off crossings, exceptions, constrained and sdc checks pass on
+       the 1.3 top. No constraint names the ``D`` nets.
+   * - R13-10
+     - Scan patterns and coverage
+     - The new gates are controllable and observable through the chains,
+       but patterns made for 1.2 mispredict a captured read of 0x0009.
+     - minor
+     - Scan database and shift simulation on the 1.3 netlist (``metal_``
+       scan steps). Open: the project makes no capture patterns, so
+       coverage is not counted.
+   * - R13-11
+     - A later fix with a spare flop
+     - Clock, reset, chain and X at start all need wiring and checks.
+     - minor
+     - Specification, Spare cells, names clock, reset, data, hold and
+       chain. No run: 1.3 uses no flop.
+   * - R13-12
+     - What the equivalence proves
+     - The reference must be the RTL with both patches and the netlist
+       the one of the edited database.
+     - minor
+     - Sign-off rtl (against the 1.3 RTL) and equiv (against the
+       resynthesized 1.3 sources) on ``6_final.v`` of the 1.3 build, tied
+       to the GDS by sign-off LVS; gatesim runs the testbench on it. Not
+       run: a proof against the 1.2 netlist.
+   * - R13-13
+     - TopMetal2 in the fix
+     - The first text let the router use TopMetal2 and TopVia2, which
+       belong to the chip.
+     - defect
+     - Text corrected. The router's top layer is TopMetal1; the layer
+       comparison shows TopMetal2 and TopVia2 unchanged. The comparison
+       does not fail on them by rule.
+   * - R13-14
+     - A fixed reference for the 1.2 base
+     - ``make signoff`` rebuilds 1.2, so "unchanged" compares with a
+       rebuild, not with the released files.
+     - major
+     - Open. The GDS files carry no stable checksum, and no geometry
+       digest of the released 1.2 is kept. The 1.2 rebuild passes its own
+       sign-off in the same run.
+   * - R13-15
+     - Fill and the mask list
+     - Regenerated fill would change every metal mask or a base layer.
+     - minor
+     - The block carries no metal fill, and the filler cells stay
+       (sign-off frozen base_layers, and the comparison). The comparison
+       is a flat XOR per layer and datatype within the windows where the
+       hierarchy differs.
+   * - R13-16
+     - Antennas without diodes
+     - The rule applies to moved released nets and to inputs that leave
+       their tie net, and a cell count misses a swap.
+     - minor
+     - Strict antenna check on the whole 1.3 GDS (``metal_`` step); the
+       route stage fails on any change of a cell's name, master, place or
+       orientation.
+   * - R13-17
+     - Tie cells without load
+     - A writer may drop an unloaded tie net or cell, and LVS would then
+       differ; an input left tied low limits a used cell.
+     - question
+     - Sign-off cells_removed 0, frozen placement and LVS on the 1.3 top.
+       One tie net is left without load. Inputs tied low are part of the
+       substitution table of ``scripts/metal_assign.py``, and the equiv
+       check proves the result.
+   * - R13-18
+     - Release detection and the next value
+     - A driver cannot tell 1.0 from 1.1 at start-up; the next value moves
+       the term to another bit; fields were not said to be binary.
+     - minor
+     - Interface description: binary fields and what the driver does
+       before a hit. Open: no spares are reserved for the next value.
+   * - R13-19
+     - X on the port between requests
+     - The netlist may carry an X on ``cfg_addr`` into ``cfg_rdata``.
+     - question
+     - Four-state run on the 1.3 netlist (``metal_`` step). Open: it
+       does not drive X on ``cfg_addr`` between requests.
+   * - R13-20
+     - Documentation gaps
+     - The model exception, the rebuilt and unchanged views and the
+       frozen table were not stated.
+     - minor
+     - Specification (reference model sentence) and the integration
+       notes, Release 1.3.

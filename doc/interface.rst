@@ -153,8 +153,8 @@ Commit as seen at the port
 A write of 1 to ``COMMIT[0]`` completes like any write and raises the commit
 request. From then on every further shadow write and ``COMMIT`` write, and
 every status read, is held (no ``cfg_ack``) until the commit handshake is
-idle again. Reads of shadow registers, ``ID``, ``COMMIT`` and unmapped
-addresses do not wait. A write of 0 to ``COMMIT[0]`` does nothing.
+idle again. Reads of shadow registers, ``ID``, ``REVISION``, ``COMMIT``
+and unmapped addresses do not wait. A write of 0 to ``COMMIT[0]`` does nothing.
 
 The set that a commit applies is the shadow contents at the ``COMMIT``
 transfer, since no shadow write can land after it until the handshake is
@@ -187,6 +187,7 @@ Address            Name          Acc.  Reset       Fields
                                                    the last accepted hit's vote rose
 0x0008             HIT_CHANNELS  RO    0x00000000  [3:0] enabled channels stretched high
                                                    in that vote, bit c for channel c
+0x0009             REVISION      RO    0x00000103  [7:0] MINOR, [15:8] MAJOR of the release
 0x0010 + c         ALIGN         RW    0x00000000  [1:0] ALIGN_c
 0x0014 + c         DELAY         RW    0x00000000  [4:0] DELAY_c
 0x0018 + c         THR           RW    0x00FFFFFF  [23:0] THR_c
@@ -257,6 +258,39 @@ reads 0 after 65,536 hits, and a reset between the third and fourth read
 would then go unseen, which is why a set with ``EVENTS = 0`` is discarded.
 The next hit gives a usable set.
 
+``REVISION`` holds the release of the layout: ``MAJOR`` 1 and ``MINOR`` 3
+at release 1.3, so 0x00000103. It is a constant, served at once like ``ID``,
+also while a commit or a status read is in flight and while the core is in
+reset, and a commit or status handshake that is not yet idle does not
+hold it. ``REVISION`` is decoded on all 16 address bits, so no other
+address returns it: 0x000A to 0x000F stay unmapped, and an address that
+differs from 0x0009 in a bit of [15:4] reads what the map gives there
+(0x0019 is ``THR_1``, 0x0029 a ``COEF`` register, the others are
+unmapped). A write to 0x0009 is acknowledged and ignored. ``MAJOR`` and
+``MINOR`` are binary, so a release 1.10 would read 0x0000010A. A later
+release that changes the layout gives ``REVISION`` its own number, for
+example 0x00000104.
+
+Software tells the releases apart as follows. ``ID`` is the same in every
+release.
+
+=======  ===============  ==========================  =================
+Release  ``REVISION``     ``HIT_CHANNELS`` after a    Difference seen
+                          first accepted hit          by software
+=======  ===============  ==========================  =================
+1.0      0 (unmapped)     0 (unmapped)                \-
+1.1      0 (unmapped)     not 0                       hit registers
+1.2      0 (unmapped)     not 0                       none
+1.3      0x00000103       not 0                       ``REVISION``
+=======  ===============  ==========================  =================
+
+A driver reads ``REVISION`` first. A value other than 0 is the release.
+With 0, the chip is 1.0, 1.1 or 1.2, and ``HIT_CHANNELS`` tells 1.0 from
+the other two once a hit has been accepted. Until then the driver treats
+the hit registers as absent. Releases 1.1 and 1.2 have the
+same function and registers (1.2 only adds unused spare cells), so software
+has no need to tell them apart.
+
 Release 1.0 lacks ``HIT_TIME`` and ``HIT_CHANNELS``. There 0x0007 and 0x0008
 are unmapped and read 0 at once, also while a commit is in flight or the core
 is in reset, and the snapshot holds only the other three registers. ``ID``
@@ -295,8 +329,11 @@ Case                                        Outcome
 Shadow write or COMMIT while a commit is    Held: no ``cfg_ack`` until the commit
 in flight                                   handshake is idle again, then served
 Status read while a commit is in flight     Served after the commit handshake
-Shadow, ID or unmapped read while a         Served at once
-commit is in flight
+Shadow, ID, REVISION or unmapped read       Served at once
+while a commit is in flight
+Write to ID, REVISION, another RO register  Acknowledged at once and ignored
+or an unmapped address while a commit is
+in flight
 Any access needing the core while           Held until the core leaves reset
 ``rst_core_n`` is asserted
 Shadow write in the same cycle as a         Cannot happen: one request at a time

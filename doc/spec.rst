@@ -22,9 +22,15 @@ Release 1.0 (tag ``v1.0``) lacks them and is otherwise the same. The change
 is made as a functional ECO on the routed 1.0 top, so ``rtl/`` stays at 1.0
 and the RTL of 1.1 is ``rtl/`` with ``eco/release_1_1.patch`` applied.
 
+Release 1.2 adds groups of spare cells to both levels and changes no
+function (Spare cells). Release 1.3 adds the read-only ``REVISION`` register
+(Revision), made from spare cells of the 1.2 top by a change of metal and
+vias only (Metal-only fix). Its RTL is ``rtl/`` with
+``eco/release_1_1.patch`` and then ``eco/release_1_3.patch`` applied.
+
 The reference model in ``model/`` implements every formula below bit for bit,
-except the cycle count and the hit registers of release 1.1, which only the
-testbench models. Where this document and the model disagree, the document is
+except the cycle count and the hit registers of release 1.1 and
+``REVISION``, which only the testbench models. Where this document and the model disagree, the document is
 corrected first.
 
 Notation
@@ -516,6 +522,24 @@ addressed register, however, and each status read makes its own snapshot. The
 interface description gives the sequence of reads that software uses to get a
 coherent set.
 
+Revision
+--------
+
+``REVISION`` (0x0009) returns the release of the layout, ``MAJOR`` in bits
+[15:8] and ``MINOR`` in bits [7:0], 0x00000103 at release 1.3. It is a
+constant of the read-data decode, read at once like ``ID``, and needs no
+snapshot. Releases 1.0 to 1.2 read 0 there. Since the register is made in
+metal from spare gates, the read-data registers ``cfg_rdata[0]``,
+``cfg_rdata[1]`` and ``cfg_rdata[8]`` are the only registers whose next
+state changes. Each gains the term "read accepted at 0x0009", which is
+exactly
+
+``request_q & ~cfg_ack & ~ack_delayed & ~status_wait & ~write_q & (address_q == 16'h0009)``
+
+so a read is accepted as for ``ID``: a request that is not the tail of the
+last one (the two edges after an acknowledge), no status read waiting, and
+no write.
+
 Resets
 ======
 
@@ -821,6 +845,64 @@ or ``top`` and kind ``inv``, ``nand``, ``nor``, ``aoi``, ``oai``,
 ``spare_<level>_g<NN>_lo_<k>`` and ``spare_<level>_g<NN>_hi_0``. The
 spare map of each level (``spare_map.csv`` in the hand-off) lists every
 group with its centre and every cell with its place.
+
+Metal-only fix
+--------------
+
+A metal-only fix changes wires and vias and nothing else. Every cell, the
+fill included, keeps its master and its place, so the chip is made again
+from the released base layers and only the metal and via masks are cut
+anew. Release 1.3 is the first such fix (Revision). It is made in these
+steps.
+
+1. The change is written as a patch to the sources (``eco/``), which the
+   testbench and the equivalence check use. The same change is also written
+   at the register boundary of the routed netlist as a small patch module
+   (``eco/release_1_3_patch.sv``). Its inputs are released nets, either the
+   outputs of released registers or existing nets whose function a
+   committed script has proved over their whole support, and the released
+   next-state nets of the changed registers. Its outputs are the new
+   next-state nets. Reusing a released net saves spare gates.
+2. Synthesis maps the patch module onto the spare groups' cells only
+   (``sg13g2_inv_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+   ``a22oi_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1``, ``buf_4`` and
+   ``sdfrbpq_1``). Every other cell is barred.
+3. ``scripts/metal_assign.py`` maps each patch cell onto a free spare of the
+   same cell, the one nearest the pins it connects to. Every leg, from a
+   released pin to a spare or from one spare to the next, must lie within
+   the level's reach (Reach). The script fails when a kind runs out within
+   reach.
+4. The connections are made by database edits. A used spare's inputs leave
+   their tie net and join the patch nets, and its output drives its net.
+   An input that the patch does not use stays on its tie net. The changed
+   register's ``D`` pin moves to the new next-state net, and the released
+   next-state net then feeds the patch. Tie cells stay in place even where
+   their net has no load left.
+5. The router routes the changed nets within the level's own routing
+   layers (Metal2 to TopMetal1 at the top, Metal1 for pin access) and may
+   move released wires on those layers to make room. Vias Via1 to TopVia1
+   may change too. TopMetal2 and TopVia2 belong to the chip and stay
+   empty. All other layers, the front-end layers and ``Cont`` included,
+   must stay as released, and so must the fill.
+6. Antenna violations are cured without diodes, since a diode is a new cell
+   and so a base-layer change. The router cures them with metal bridges
+   (a jump to a higher layer near the gate), and the stage fails when any
+   cell's name, master, place or orientation changes. A net that still breaks the rule gets other spares
+   or another route.
+7. Nothing is resized, buffered or repaired. Where a leg is too slow, the
+   fix uses other spares or changes the patch.
+8. The spare map after the fix marks each spare used or free, and gives the
+   reach over the free spares, which the next fix can use.
+
+The result is signed off against the 1.2 layout with the base layers,
+pins, outline and placement kept (``signoff/inari_trg_metal.toml``), and
+its netlist is proved equal to the resynthesized sources of the release.
+A layer-by-layer comparison of the 1.2 and 1.3 GDS lists the masks that
+differ and fails if a base layer differs.
+
+The 1.3 fix needs no register, so no spare flop is clocked and the clock
+tree stays as released. A later fix that takes a spare flop also moves
+clock wires and must check the new register's clock insertion.
 
 Reference model
 ===============
