@@ -25,3 +25,8 @@ tool_versions:
 	@$(PNR_TOOL) -version
 	@poppy --version 2>&1 | head -n 1
 	@eqcheck --version 2>&1 | head -n 1
+
+# Synthesis of a metal-only patch module onto the given cells:
+# $(1) RTL, $(2) netlist, $(3) cells, $(4) module
+patch_synth_run = PLATFORM_DIR=$(PLATFORM_DIR) PATCH_NETLIST=$(2) PATCH_CELLS="$(3)" PATCH_TOP=$(4) PATCH_RTL=$(1) \
+	$(SYNTH_TOOL) tools/patch_synth.tcl > $(2:.v=.log) 2>&1 || { tail -n 20 $(2:.v=.log); exit 1; }
