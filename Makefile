@@ -269,20 +269,24 @@ inari_trg-views-flat: trg_tile-final inari_trg-final scripts/clock_insertion.tcl
 	mkdir -p $(VIEWS_OUT)/inari_trg
 	for corner in slow fast; do CORNERS=$$corner FLAT=1 OUT_DIR=$(VIEWS_OUT)/inari_trg $(call pnr_run,inari_trg,scripts/clock_insertion.tcl,clock_insertion.$$corner.flat); done
 
-# Hand-off views in build/handoff, with a manifest: both levels of release
-# 1.2 from their spare builds, with the spare maps. The SDC of each mode and
-# the netlist with supply pins come from a router session each.
+# Hand-off views in build/handoff, with a manifest: release 1.3, the top
+# from its metal-only fix and the tile as in 1.2, with both spare maps and the
+# top's changed mask layers. The SDC of each mode and the netlist with supply
+# pins come from a router session each.
 HANDOFF := $(BUILD)/handoff
-RELEASE := 1.2
-handoff: trg_tile_spare-final trg_tile_spare-abstract inari_trg_spare-final inari_trg_spare-abstract trg_tile_spare-map inari_trg_spare-map
+RELEASE := 1.3
+handoff: trg_tile_spare-final trg_tile_spare-abstract trg_tile_spare-map \
+  inari_trg_metal-final inari_trg_metal-abstract inari_trg_metal-map inari_trg_metal-layers
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/trg_tile $(HANDOFF)/inari_trg
 	MODE=func HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run_as,trg_tile_spare,scripts/handoff.tcl,handoff_func,trg_tile)
 	MODE=shift HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run_as,trg_tile_spare,scripts/handoff.tcl,handoff_shift,trg_tile)
-	MODE=func HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,inari_trg_spare,scripts/handoff.tcl,handoff_func,inari_trg)
-	MODE=shift HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,inari_trg_spare,scripts/handoff.tcl,handoff_shift,inari_trg)
+	MODE=func HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,$(METAL),scripts/handoff.tcl,handoff_func,inari_trg)
+	MODE=shift HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,$(METAL),scripts/handoff.tcl,handoff_shift,inari_trg)
 	LEVEL=trg_tile TILE_BUILD=$(TILE_SPARE) OUT_DIR=$(HANDOFF)/trg_tile python3 scripts/pin_table.py
-	LEVEL=inari_trg TOP_BUILD=$(TOP_SPARE) OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
-	BUILD=$(BUILD) TILE_BUILD_NAME=trg_tile_spare TOP_BUILD_NAME=inari_trg_spare RELEASE=$(RELEASE) bash scripts/handoff.sh
+	LEVEL=inari_trg TOP_BUILD=$(METAL_DIR) OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
+	BUILD=$(BUILD) TILE_BUILD_NAME=trg_tile_spare TOP_BUILD_NAME=$(METAL) RELEASE=$(RELEASE) TILE_RELEASE=1.2 \
+	  HANDOFF_FILES="trg_tile_spare_map.csv=trg_tile_spare/spare_map.csv inari_trg_spare_map.csv=$(METAL)/spare_map.csv \
+	  inari_trg_gds_layers.csv=$(METAL)/gds_layers.csv" bash scripts/handoff.sh
 
 .PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check mutant-equiv check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density fill-trial
 
@@ -522,3 +526,141 @@ doc/img/%_spare.png: $(BUILD)/%_spare/6_final.odb flow/spare/image.tcl
 	  IMAGE=$(BUILD)/$*_spare/spare.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -threads $(THREADS) flow/spare/image.tcl > $(BUILD)/$*_spare/spare_image.log 2>&1
 	convert $(BUILD)/$*_spare/spare.png -colors 32 PNG8:$@
+
+# Release 1.3: REVISION as a metal-only fix on the spares of the routed 1.2
+# top. The 1.3 sources are rtl/ and tb/ with the 1.1 and 1.3 patches; the
+# patch module at the register boundary is mapped onto free spares, and only
+# wires and vias change (doc/spec.rst, Metal-only fix).
+METAL_PATCH := eco/release_1_3.patch
+METAL_SRC   := $(BUILD)/metal/src
+METAL       := inari_trg_metal
+METAL_DIR   := $(BUILD)/$(METAL)
+METAL_START := $(TOP_SPARE)
+METAL_REACH := 246
+# Two-input gates and the inverter, which every group holds and which the
+# other spare cells can stand in for with tied inputs
+PYTHON_EXE  ?= python3
+METAL_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_4
+
+$(METAL_SRC)/.patched: $(ECO_PATCH) $(METAL_PATCH) $(RTL_inari_trg) $(wildcard tb/*)
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r rtl tb $(METAL_SRC)/
+	patch -p1 -s -d $(METAL_SRC) < $(ECO_PATCH)
+	patch -p1 -s -d $(METAL_SRC) < $(METAL_PATCH)
+	touch $@
+metal-src: $(METAL_SRC)/.patched
+
+RTL_$(METAL)              := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_inari_trg))
+SYNTH_RESETS_$(METAL)     := $(SYNTH_RESETS_inari_trg)
+SYNTH_BLACKBOXES_$(METAL) := $(SYNTH_BLACKBOXES_inari_trg)
+VIEWS_$(METAL)            := $(VIEWS_inari_trg)
+LEF_FILES_$(METAL)        := $(LEF_FILES_inari_trg_spare)
+GDS_FILES_$(METAL)        := $(GDS_FILES_inari_trg_spare)
+$(RTL_$(METAL)): $(METAL_SRC)/.patched
+
+metal_synth_inputs   = $(RTL_$(METAL)) $(SYNTH_SCRIPT) $(wildcard constraints/inari_trg/*.sdc) $(VIEWS_inari_trg)
+metal_stage_inputs   = flow/common.tcl tools/router_steps.tcl tools/metal_steps.tcl flow/scripts/report.tcl \
+                       flow/inari_trg/config.tcl flow/eco/common.tcl $(wildcard constraints/inari_trg/*.sdc) \
+                       $(VIEWS_inari_trg) $(hook_sources)
+metal_connect_inputs = $(metal_stage_inputs) flow/metal/connect.tcl
+metal_route_inputs   = $(metal_stage_inputs) flow/metal/route.tcl
+metal_finish_inputs  = $(metal_stage_inputs) flow/scripts/finish.tcl $(wildcard flow/inari_trg/finish_*.tcl) \
+                       scripts/loop_report.tcl scripts/clock_report.tcl
+define metal_stamp
+$(METAL_DIR)/.$(1).sha: FORCE | $(METAL_SRC)/.patched $(VIEWS_inari_trg)
+	@mkdir -p $$(@D)
+	@sha256sum $$(metal_$(1)_inputs) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach stage,synth connect route finish,$(eval $(call metal_stamp,$(stage))))
+
+# The 1.3 sources resynthesized, for the proofs
+$(METAL_DIR)/1_synth.v: $(METAL_DIR)/.synth.sha
+	$(call synth_run_as,$(METAL),inari_trg)
+
+# Patch module bound to the 1.2 netlist, synthesized and mapped onto spares
+$(METAL_DIR)/metal_ports.txt: $(METAL_START)/6_final.v eco/release_1_3.bind scripts/metal_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/metal_patch.py check $< --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --binding eco/release_1_3.bind --out $@ > $(METAL_DIR)/metal_patch.log || { cat $(METAL_DIR)/metal_patch.log; rm -f $@; exit 1; }
+	@tail -n 1 $(METAL_DIR)/metal_patch.log
+$(METAL_DIR)/metal_patch.v: eco/release_1_3_patch.sv tools/patch_synth.tcl
+	@mkdir -p $(@D)
+	$(call patch_synth_run,$<,$@,$(METAL_CELLS),release_1_3_patch)
+$(METAL_DIR)/metal_assign.txt $(METAL_DIR)/metal_assign.csv &: $(METAL_DIR)/metal_patch.v $(METAL_DIR)/metal_ports.txt \
+    $(METAL_START)/spare_map.csv scripts/metal_assign.py
+	python3 scripts/metal_assign.py $(METAL_DIR)/metal_patch.v --ports $(METAL_DIR)/metal_ports.txt \
+	  --def $(METAL_START)/6_final.def --map $(METAL_START)/spare_map.csv --reach $(METAL_REACH) \
+	  --out $(METAL_DIR)/metal_assign.txt --table $(METAL_DIR)/metal_assign.csv \
+	  || { rm -f $(METAL_DIR)/metal_assign.txt; exit 1; }
+
+$(METAL_DIR)/9_1_connect.odb: private PNR_ENV = METAL_START=$(METAL_START)/6_final.odb METAL_START_GUIDES=$(METAL_START)/8_1_spare.guide
+$(METAL_DIR)/9_1_connect.odb: $(METAL_DIR)/metal_assign.txt $(METAL_START)/6_final.odb $(METAL_DIR)/.connect.sha
+	$(call pnr_run_as,$(METAL),flow/metal/connect.tcl,9_1_connect,inari_trg)
+$(METAL_DIR)/5_3_eco.odb: $(METAL_DIR)/9_1_connect.odb $(METAL_DIR)/.route.sha
+	$(call pnr_run_as,$(METAL),flow/metal/route.tcl,9_2_route,inari_trg)
+$(METAL_DIR)/6_final.odb: $(METAL_DIR)/5_3_eco.odb $(METAL_DIR)/.finish.sha
+	$(call pnr_run_as,$(METAL),flow/scripts/finish.tcl,6_final,inari_trg)
+$(METAL_DIR)/6_final.gds: $(METAL_DIR)/6_final.odb scripts/gds_merge.py $(filter $(BUILD)/%,$(GDS_FILES_$(METAL)))
+	$(call gds_merge,$(METAL))
+
+# The start's spare list, which the scan and four-state checks read beside
+# the netlist. The fix clocks no spare flop, so every listed flop stays off
+# the chains.
+$(METAL_DIR)/spare_cells.txt: $(METAL_START)/spare_cells.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Spare map after the fix, and the mask layers that changed
+$(METAL_DIR)/spare_map.csv: $(METAL_DIR)/6_final.odb $(METAL_START)/spare_groups.txt scripts/spare_plan.py flow/spare/mix.txt
+	python3 scripts/spare_plan.py map $(METAL_DIR)/6_final.def --lef $(SPARE_LEFS_inari_trg) --level inari_trg \
+	  --keepout $(SPARE_KEEPOUT_inari_trg) --reach $(SPARE_REACH_inari_trg) --mix flow/spare/mix.txt \
+	  --groups $$(grep -vc '^#' $(METAL_START)/spare_groups.txt) \
+	  --released $(METAL_START)/6_final.def --patch-nets metal_ --out $@ > $(METAL_DIR)/spare_map.log \
+	  || { cat $(METAL_DIR)/spare_map.log; rm -f $@; exit 1; }
+	@grep -v '^  ' $(METAL_DIR)/spare_map.log
+$(METAL_DIR)/gds_layers.csv: $(METAL_DIR)/6_final.gds $(METAL_START)/6_final.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(METAL_START)/6_final.gds $(METAL_DIR)/6_final.gds --csv $@ \
+	  > $(METAL_DIR)/gds_layers.log 2>&1 || { cat $(METAL_DIR)/gds_layers.log; rm -f $@; exit 1; }
+	@cat $(METAL_DIR)/gds_layers.log
+
+$(METAL)-synth: $(METAL_DIR)/1_synth.v
+$(METAL)-assign: $(METAL_DIR)/metal_assign.txt
+$(METAL)-connect: $(METAL_DIR)/9_1_connect.odb
+$(METAL)-route: $(METAL_DIR)/5_3_eco.odb
+$(METAL)-final: $(METAL_DIR)/6_final.odb $(METAL_DIR)/6_final.gds $(METAL_DIR)/1_synth.v $(METAL_DIR)/spare_cells.txt
+$(METAL)-map: $(METAL_DIR)/spare_map.csv
+$(METAL)-layers: $(METAL_DIR)/gds_layers.csv
+.PHONY: metal-src $(METAL)-synth $(METAL)-assign $(METAL)-connect $(METAL)-route $(METAL)-final $(METAL)-map $(METAL)-layers
+
+# The 1.3 top's views, one session a corner
+METAL_VIEWS := $(METAL_DIR)/inari_trg.lef $(foreach c,slow typ fast,$(METAL_DIR)/inari_trg_$(c).lib)
+$(METAL_DIR)/inari_trg.lef $(METAL_DIR)/inari_trg_slow.lib &: $(METAL_DIR)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,$(METAL),flow/scripts/abstract.tcl,abstract_slow,inari_trg)
+$(METAL_DIR)/inari_trg_typ.lib: $(METAL_DIR)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,$(METAL),flow/scripts/abstract.tcl,abstract_typ,inari_trg)
+$(METAL_DIR)/inari_trg_fast.lib: $(METAL_DIR)/6_final.odb flow/scripts/abstract.tcl
+	$(call pnr_run_as,$(METAL),flow/scripts/abstract.tcl,abstract_fast,inari_trg)
+$(METAL_DIR)/inari_trg_slow.lib $(METAL_DIR)/inari_trg.lef: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=slow
+$(METAL_DIR)/inari_trg_typ.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=typ
+$(METAL_DIR)/inari_trg_fast.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=fast
+$(METAL)-abstract: $(METAL_VIEWS)
+.PHONY: $(METAL)-abstract
+
+# Picture of the register-block corner, used spares and new nets highlighted
+doc/img/inari_trg_metal.png: $(METAL_DIR)/6_final.odb $(METAL_DIR)/spare_map.csv flow/metal/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(METAL_DIR) TILE_DIR=$(TILE_SPARE) IMAGE_WIDTH=500 \
+	  IMAGE=$(METAL_DIR)/metal.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads $(THREADS) flow/metal/image.tcl > $(METAL_DIR)/metal_image.log 2>&1
+	convert $(METAL_DIR)/metal.png -colors 32 PNG8:$@
+
+# Setup and hold at the changed read-data registers, 1.2 and 1.3, one
+# session a corner
+METAL_PATHS := $(foreach b,spare metal,$(foreach c,slow fast,$(METAL_DIR)/paths_$(b).$(c).rpt))
+$(METAL_DIR)/paths_spare.%.rpt: $(TOP_SPARE)/6_final.odb flow/metal/paths.tcl
+	CORNERS=$* PATHS_DB=$< PATHS_REPORT=$@ $(call pnr_run_as,$(METAL),flow/metal/paths.tcl,paths_spare.$*,inari_trg)
+$(METAL_DIR)/paths_metal.%.rpt: $(METAL_DIR)/6_final.odb flow/metal/paths.tcl
+	CORNERS=$* PATHS_DB=$< PATHS_REPORT=$@ $(call pnr_run_as,$(METAL),flow/metal/paths.tcl,paths_metal.$*,inari_trg)
+$(METAL)-paths: $(METAL_PATHS)
+	@head -q -n 4 $(METAL_PATHS)
+.PHONY: $(METAL)-paths

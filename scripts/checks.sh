@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-list=${1:?usage: checks.sh ci|signoff|eco|spare}
+list=${1:?usage: checks.sh ci|signoff|eco|spare|metal}
 logs=build/checks/$list
 mkdir -p "$logs"
 results=$logs/results.txt
@@ -75,9 +75,19 @@ signoffs_released() {
     done
 }
 signoffs_spare() {
-    for level in trg_tile_spare inari_trg_spare; do
+    for level in trg_tile_spare inari_trg_spare inari_trg_metal; do
         step "signoff_$level" signoff run "signoff/$level.toml" ${SIGNOFF_ARGS:-}
     done
+}
+
+# Release 1.3: the metal-only fix on the 1.2 top, with its spare map after
+# the fix and the mask layers that changed
+metal_build() {
+    step metal_flow make THREADS=4 inari_trg_metal-final inari_trg_metal-abstract
+    step metal_map make THREADS=4 inari_trg_metal-map
+    step metal_layers make THREADS=4 inari_trg_metal-layers
+    step metal_paths make THREADS=4 inari_trg_metal-paths
+    step metal_top_lef cmp build/inari_trg_spare/inari_trg.lef build/inari_trg_metal/inari_trg.lef
 }
 
 # The project's own checks on the final netlists and layouts of 1.0
@@ -143,10 +153,49 @@ spare_antenna() {
             ANTENNA_BUILD=build/checks/spare/antenna_$level bash scripts/strict_antenna.sh $level
     done
 }
+
+# The 1.2 top's checks on the 1.3 top with the 1.2 tiles, and the fix's own
+# scripts on bad inputs
+metal_checks() {
+    tile=build/trg_tile_spare
+    top=build/inari_trg_metal
+    pnr_tool=$(make -s --no-print-directory print-pnr-tool)
+    metal_env="TILE_BUILD=$tile TOP_BUILD=$top PNR_TOOL=$pnr_tool THREADS=4"
+    step metal_floorplan env $metal_env python3 scripts/check_floorplan.py --final --level inari_trg \
+        --start-def build/inari_trg/2_floorplan.def
+    step metal_scan_database env $metal_env SCAN_BUILD=build/checks/metal/scan \
+        bash tests/scan/spare_database.sh inari_trg
+    step metal_scan_bad_input env $metal_env SPARE_TEST_BUILD=build/checks/metal/scan_bad \
+        bash tests/scan/spare_bad_input.sh inari_trg
+    step metal_scan_shift env $metal_env SCAN_BUILD=build/checks/metal/shift bash tests/scan/run.sh inari_trg
+    step metal_xcheck_netlist env XCHECK_BUILD=build/checks/metal/xcheck \
+        bash tests/xcheck/run.sh netlist "$top/6_final.v" "$tile/6_final.v"
+    step metal_flat_timing env $metal_env FLAT_BUILD=build/checks/metal/timing bash scripts/flat_timing.sh final final
+    step metal_netlist_latency env $metal_env LATENCY_BUILD=build/checks/metal/latency bash scripts/netlist_latency.sh final
+
+    # The top's sessions read the tile's views from the released tile, whose
+    # LEF the 1.2 tile's equals
+    step metal_views env TOP_BUILD=$top PNR_TOOL=$pnr_tool THREADS=4 VIEWS_OUT=build/checks/metal/views \
+        bash scripts/clock_insertion.sh inari_trg
+    step metal_pin_table env LEVEL=inari_trg DEF=build/inari_trg/6_final.def \
+        python3 scripts/pin_table.py --compare "$top/6_final.def"
+
+    # Layer comparison, spare states, assignment and binding
+    step metal_gds_bad_input env GDS_TEST_BUILD=build/checks/metal/gds_bad bash tests/metal/gds_bad_input.sh
+    step metal_map_used env MAP_TEST_BUILD=build/checks/metal/map_used bash tests/metal/map_used.sh
+    step metal_assign_bad_input env METAL_TEST_BUILD=build/checks/metal/assign_bad bash tests/metal/assign_bad_input.sh
+    step metal_patch_bad_input env PATCH_TEST_BUILD=build/checks/metal/patch_bad bash tests/metal/patch_bad_input.sh
+}
+
+metal_antenna() {
+    step metal_strict_antenna env TOP_BUILD=build/inari_trg_metal ANTENNA_BUILD=build/checks/metal/antenna \
+        bash scripts/strict_antenna.sh inari_trg
+}
 antennas() {
     released_antenna
     eco_antenna
     spare_antenna
+    metal_antenna
 }
 
 case "$list" in
@@ -188,16 +237,22 @@ ci)
     # ECO's final stage, which CI leaves to the sign-off list.
     step spare_tile_flow make THREADS=4 trg_tile_spare-final trg_tile_spare-map
     step spare_map_bad_inputs env SPARE_TEST_BUILD=build/checks/ci/spare_map_bad bash tests/spare/bad_input.sh
+
+    # Release 1.3: the spare assignment and the patch binding on inputs of
+    # their own. The fix starts from the 1.2 top, which CI does not build.
+    step metal_assign_bad_input env METAL_TEST_BUILD=build/checks/ci/metal_assign_bad bash tests/metal/assign_bad_input.sh
+    step metal_patch_bad_input env PATCH_TEST_BUILD=build/checks/ci/metal_patch_bad bash tests/metal/patch_bad_input.sh
     ;;
 signoff)
     # Every build: release 1.0 from its sources to GDS, the 1.1 ECO, the 1.2
-    # spares
+    # spares and the 1.3 metal-only fix
     step flow make THREADS=4 trg_tile-final inari_trg-final
     step flow_gate make THREADS=4 flow-gate
     eco_build
     spare_build
+    metal_build
 
-    # The five sign-offs in two lanes, and the strict antenna checks in a
+    # The six sign-offs in two lanes, and the strict antenna checks in a
     # third, beside the project's other checks. Each top follows the tile
     # that its levels check reads. Two lanes keep at most two tops' rule
     # decks in memory at once.
@@ -208,6 +263,7 @@ signoff)
     released_checks
     eco_checks
     spare_checks
+    metal_checks
     wait
     for name in "${lanes[@]}"; do
         cat "$logs/lane_$name.out"
@@ -226,6 +282,13 @@ spare)
     signoffs_spare
     spare_checks
     spare_antenna
+    ;;
+metal)
+    # The release 1.3 part alone, on a built release 1.2
+    metal_build
+    step signoff_inari_trg_metal signoff run signoff/inari_trg_metal.toml ${SIGNOFF_ARGS:-}
+    metal_checks
+    metal_antenna
     ;;
 *)
     echo "unknown list: $list"

@@ -10,6 +10,7 @@ out=$build/handoff
 tile=${TILE_BUILD_NAME:-trg_tile}
 top=${TOP_BUILD_NAME:-inari_trg}
 release=${RELEASE:-unnamed}
+tile_release=${TILE_RELEASE:-$release}
 commit=$(git rev-parse HEAD)
 if git diff --quiet HEAD -- . ':!build'; then state=clean; else state=modified; fi
 
@@ -35,6 +36,15 @@ declare -A views=(
 # Spare maps, where the builds have spares
 [ -s "$build/$tile/spare_map.csv" ] && views[trg_tile_spare_map.csv]=$tile/spare_map.csv
 [ -s "$build/$top/spare_map.csv" ] && views[inari_trg_spare_map.csv]=$top/spare_map.csv
+
+# Further files that the release must carry, as VIEW=SOURCE with the source
+# in BUILD and the view named after its level. A missing one fails like a
+# missing view.
+for pair in ${HANDOFF_FILES:-}; do
+  [[ $pair == trg_tile[._]*=?* || $pair == inari_trg[._]*=?* ]] \
+    || { echo "handoff: cannot read '$pair' in HANDOFF_FILES"; exit 1; }
+  views[${pair%%=*}]=${pair#*=}
+done
 written=(func.sdc shift.sdc power.v pins.csv pins.rst pins.tcl)
 
 missing=0
@@ -60,7 +70,7 @@ done
 manifest=$out/MANIFEST.txt
 {
   echo "# Inari-TRG hand-off views, written by scripts/handoff.sh"
-  echo "# release $release, commit $commit ($state working tree), tile from build/$tile, top from build/$top"
+  echo "# release $release, commit $commit ($state working tree), tile of release $tile_release from build/$tile, top from build/$top"
   echo "# sha256, bytes, file"
   for level in trg_tile inari_trg; do
     for file in $(ls "$out/$level" | sort); do
