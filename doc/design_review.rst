@@ -492,9 +492,14 @@ those of ``signoff/trg_tile_spare.toml`` and ``signoff/inari_trg_spare.toml``;
        spare drives both legs, and takes Manhattan distance for routed
        length.
      - defect
-     - Open. The tile's constraints carry no derate, so the tile's reach
-       is some 8% long by this measure. The top's flow constraints carry
-       the 5% derate. Not recomputed.
+     - Recomputed at release 1.3 (specification, Reach). Both levels'
+       constraints carry the 5% derate, so the slack already includes it
+       on the released path; the derate on the added delay and the
+       receiving pin (5.41 fF) give 119 um in the tile and 246 um at the
+       top. The placed groups, up to 157.4 and 288.9 um from a row point,
+       miss it and were not moved. The 1.3 fix keeps each leg within
+       246 um. Still open: Manhattan distance for routed length, and the
+       weak spare assumed on both legs.
    * - R12-5
      - Which endpoints the percentile covers
      - At the top the lowest tenth mixes ``clk_core`` and ``clk_cfg``
@@ -577,15 +582,21 @@ those of ``signoff/trg_tile_spare.toml`` and ``signoff/inari_trg_spare.toml``;
      - Which masks may change, how a patch maps onto spares and how
        unchanged base layers are proven are not described.
      - open
-     - Open. The section and the integration notes describe how a fix
-       finds and wires a spare; no dry-run fix was made.
+     - Release 1.3 made the first fix (specification, Metal-only fix;
+       ``runs/metal_1_3.rst``): a patch module synthesized to the two-input
+       spare kinds, mapped by ``scripts/metal_assign.py``, connected by
+       database edits and routed with every cell kept. Sign-off frozen
+       base_layers and the layer comparison show the base layers
+       unchanged; ten metal and via masks differ.
    * - R12-16
      - Antennas on a fix leg
      - A long leg cannot get a new diode in metal only, and the group has
        no diode cell.
      - question
-     - Open. Strict antenna check on each 1.2 level covers the tie nets
-       only.
+     - Release 1.3: the router cures with metal bridges only and the
+       route stage fails on any new cell; the fix needed none (0 antenna
+       violations after routing). Strict antenna check on the whole 1.3
+       GDS (``metal_strict_antenna``).
    * - R12-17
      - Tie fanout
      - The fanout limit of eight is not cited.
@@ -612,8 +623,10 @@ those of ``signoff/trg_tile_spare.toml`` and ``signoff/inari_trg_spare.toml``;
      - The index base, the state of a used spare and the map's update
        after a fix are not defined.
      - defect
-     - The section now says that indices start at 0. Open: the map has no
-       used or free column; a fix must write its own map again.
+     - The section now says that indices start at 0. Since release 1.3
+       the map has a used or free column and gives the reach over free
+       spares (``make inari_trg_metal-map``: 10 used, 431 free; it fails
+       when a rewired spare shows free, ``tests/metal/map_used.sh``).
 
 Release 1.3
 ===========

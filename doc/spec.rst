@@ -771,25 +771,58 @@ A group must lie close enough for a fix to reach it without failing
 timing. A fix takes a signal to a spare and back, so it adds two wire legs
 and the spare's own delay to a path. We let it do so on every path whose
 setup slack at the slow corner lies above the lowest tenth of the level's
-endpoints, with 0.4 ns kept for the spare itself (an ``o21ai_1`` with a
-23 fF load takes 0.37 ns). The weakest spare output, the ``o21ai_1``'s
-rising edge, takes 10.6 ns/pF at the slow corner, and an average signal
-wire has 0.194 fF/um there (the platform's 0.173 fF/um with the slow
-corner's 1.12 scale).
+endpoints.
 
-==========  ======================  ==========  ==========  =========
-Level       Slack of the lowest     Per leg     Load        Reach
-            tenth, slow (ns)        (ns)        (fF)        (um)
-==========  ======================  ==========  ==========  =========
-Tile        1.058                   0.329       31.0        160
-Top         1.604                   0.602       56.8        290
-==========  ======================  ==========  ==========  =========
+The slack is measured with the constraints of each level, which set the 5%
+late derate on cell and net delays that sign-off requires. It therefore
+already covers the released part of every path. The delay that the fix
+adds is derated too, so the fix may spend the slack divided by 1.05. Of
+that, 0.4 ns is kept for the spare itself (an ``o21ai_1`` with a 23 fF load
+takes 0.37 ns), and the rest is split between the two legs.
+
+Each leg is taken as driven by the weakest spare output, the ``o21ai_1``'s
+rising edge, which takes 10.6 ns/pF at the slow corner. Its load is the
+wire and the input pin at the far end. An average signal wire has
+0.194 fF/um at the slow corner (the platform's 0.173 fF/um with the slow
+corner's 1.12 scale). For the pin we take the largest input of any spare
+kind in the kit's slow Liberty, the ``xor2_1``'s ``A`` at 5.41 fF, because
+the first leg always ends on a spare.
+
+==========  ============  =========  =======  ======  ======  =======
+Level       Slack of the  Slack /    Per leg  Load    Wire    Reach
+            lowest tenth  1.05 (ns)  (ns)     (fF)    (fF)    (um)
+            (ns)
+==========  ============  =========  =======  ======  ======  =======
+Tile        1.058         1.008      0.304    28.7    23.2    119
+Top         1.604         1.528      0.564    53.2    47.8    246
+==========  ============  =========  =======  ======  ======  =======
+
+For the tile, (1.058 / 1.05 - 0.4) / 2 = 0.304 ns a leg. At 10.6 ns/pF
+that is a load of 28.7 fF, which leaves 23.2 fF of wire after the 5.41 fF
+pin, or 119 um. The top works the same way from 1.604 ns. Without the
+derate and the pin the reach was 160 um in the tile and 290 um at the top.
+The derate alone takes it to 148 and 274 um, and the pin alone to 132 and
+265 um.
 
 The slacks come from the released routed tile and the release 1.1 top
 (``flow/spare/slack_profile.tcl``). The reach is a Manhattan distance: no
-point of a row may lie further than this from the nearest group's
+point of a row should lie further than this from the nearest group's
 centre. The group's own ``buf_4`` (1.1 ns/pF) drives a leg ten times as
 long for the same delay.
+
+The groups of release 1.2 were planned for 160 and 290 um and stay where
+they are. Their largest distance from a row point is 157.4 um in the tile
+and 288.9 um at the top, so they miss this reach by 38 and 43 um. A fix
+that uses a group further away than the reach must be timed on its own
+before it is accepted.
+
+A second leg ends on a released cell, and some have larger inputs than any
+spare. The repair's buffers and inverters on data nets go up to 21.6 fF
+(``inv_8``), which leaves 37 um of wire in the tile. Such a leg must be
+timed on its own, or driven by the group's ``buf_4``.
+
+The placement below still uses 160 and 290 um, the reach of release 1.2.
+Release 1.3 takes 246 um as the limit of each leg of its fix at the top.
 
 Placement and count
 -------------------
