@@ -12,6 +12,46 @@ Figures name the run that made them. Unless said otherwise that is
 sign-off 3 of ``f8e9b54`` (``runs/signoff_release.rst``) or the records in
 ``runs/`` named beside them.
 
+Release 1.3
+===========
+
+Release 1.3 adds the read-only ``REVISION`` register (0x0009, value
+0x00000103) to the top, made in metal and vias on ten spare cells of the
+1.2 top (``doc/spec.rst``, Revision and Metal-only fix;
+``runs/metal_1_3.rst``). Every cell, fill included, keeps its master and
+place, so the chip is built on the 1.2 base layers and only the metal and
+via masks below are made again. The tile is that of 1.2.
+
+====================  ========================================  ====================================
+Item                  In release 1.3                            Run
+====================  ========================================  ====================================
+Base layers           as 1.2, every cell and filler in place    sign-off ``frozen`` (base_layers,
+                                                                placement), ``metal_layers``
+Masks made again      Metal2, Metal3, Metal4, Metal5,           ``metal_layers``
+                      TopMetal1, Via1, Via2, Via3, Via4,        (``inari_trg_gds_layers.csv``)
+                      TopVia1
+Masks unchanged       Metal1, TopMetal2, TopVia2 and every      ``metal_layers``
+                      base layer
+Function, registers   as 1.2 plus ``REVISION``                  sign-off equiv, rtl, bench, gatesim
+Pins, pin order       equal to 1.0                              ``metal_pin_table``, sign-off
+                                                                ``frozen``
+Outline, keep-out     equal to 1.0; the keep-out is free in     sign-off ``frozen`` (outline),
+                      the LEF and the GDS                       ``metal_floorplan``
+Supplies              same straps and pins                      sign-off ``grid``, ``ir``
+Top LEF               the same file as 1.2's                    ``metal_top_lef``
+Top timing views      rebuilt; ``clk_cfg`` minimum period       ``make inari_trg_metal-abstract``
+                      9.18 ns at slow (7.42 ns in 1.2), within
+                      the 40 ns period
+Top GDS, netlists,    rebuilt                                   ``make handoff`` manifest
+SPEF
+Tile views            those of 1.2                              ``make handoff`` manifest
+Scan chains           unchanged; 42 spare flops on no chain     ``metal_scan_database``
+Clock tree            unchanged; no spare flop is clocked       sign-off ``frozen`` (clock_tree)
+====================  ========================================  ====================================
+
+Software reads ``REVISION`` to tell the release (interface description,
+Register map). Releases 1.0 to 1.2 read 0 there.
+
 Release 1.2
 ===========
 
@@ -101,13 +141,17 @@ its group's tie nets (``spare_<level>_g<NN>_lo_<k>``, ``_hi_0``). A fix
 takes the nearest free cell of the kind it needs, moves the cell's inputs
 from the tie nets to its own nets and wires its output, in metal and vias
 only. The groups lie within 160 um of every row point in a tile and 290 um
-at the top, a reach set so that two legs of wire and the spare's own delay
-cost under the slack of nine paths in ten at the slow corner. A spare flop
+at the top. With the sign-off derate on the added delay and the receiving
+pin counted, two legs of wire and the spare's own delay cost under the
+slack of nine paths in ten at the slow corner only within 119 um in a tile
+and 246 um at the top (``doc/spec.rst``, Reach), so a fix that uses a
+farther spare must be timed on its own. A spare flop
 has no clock and stands on no chain: a fix that uses one wires ``CLK`` to a
 leaf of its clock, ``RESET_B`` to its domain's synchronized reset, checks
 hold and the new register's clock insertion, and stitches it into a chain
 or lists it as unscanned. A fix inside the tile lands in all four tiles.
-No metal-only fix has been tried on these spares.
+Release 1.3 used ten spares of groups g06 and g13 at the top; the spare
+map of the 1.3 hand-off marks them used.
 
 Release 1.1
 ===========

@@ -375,6 +375,35 @@ netlists are proved equal to the sources of their starts by the
 equivalence checker (``spare_equivalence``): the tile with 3,293 registers
 against the RTL's 3,249, the 44 spares among them.
 
+Release 1.3 metal-only fix
+==========================
+
+The 1.3 top (``build/inari_trg_metal``) is the 1.2 top with ``REVISION``
+wired on its spares. The testbench's register run checks the register from
+the specification (Revision): its value, 0x000A to 0x000F, 0x0009 with each
+of bits 4 to 15 set (0x0019 and 0x0029 return their own shadow registers),
+writes of 0xFFFFFFFF and 0 to it, and reads in the first cycle after each
+reset, during a core reset, right after a status read and while a commit is
+in flight, each as fast as an ``ID`` read. Every bench run of 1.1 passes on
+the 1.3 sources; on the 1.1 sources, or with the value set to 0x00000102,
+the register run fails. Sign-off runs the bench on the routed 1.3 netlist
+(gatesim) and proves it against the 1.3 RTL (rtl) and the resynthesized 1.3
+sources (equiv).
+
+The fix's own scripts are checked on bad inputs. ``metal_patch.py check``
+proves the patch module's bound product equal to the read-accept term over
+all values of its 21 register outputs, and ``tests/metal/patch_bad_input.sh``
+shows it failing on a term with a literal missing, a net that depends on an
+unlisted register and a pin that does not exist.
+``tests/metal/assign_bad_input.sh`` shows ``metal_assign.py`` failing on a
+leg over the reach, a kind that no free spare can give and a cell that no
+spare can stand in for, and passing over a used spare.
+``tests/metal/gds_bad_input.sh`` shows the layer comparison failing on one
+filler moved by a site and passing a Metal3 shape, and
+``tests/metal/map_used.sh`` shows a rewired spare marked used. The route
+stage stops on any change of a cell's name, master, place or orientation.
+The 1.2 top's checks run on the 1.3 top as ``metal_`` steps.
+
 Not yet run
 ===========
 
