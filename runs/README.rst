@@ -122,6 +122,20 @@ spare 3, off the clock wires     trg_tile   final      0.170    0        0.083  
 spare 3, off the clock wires     inari_trg  final      0.258    0        0.096   n/a       0      n/a         spare_1_2.rst
 ===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
 
+Release 1.3 metal-only stages (``metal_1_3.rst``), on the 1.2 top; timing
+from the flow's scaled extraction, hold at the fast corner, DRC from the
+router's check. The trials were routed from the same connect stage and
+compared with the 1.2 top's wiring only.
+
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+Run                              Level      Stage      WNS      TNS      Hold    Overflow  DRC    Area um2    Record
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+metal 1, 10 spares               inari_trg  final      0.258    0        0.096   n/a       0      n/a         metal_1_3.rst
+metal trial, nets dont_touch     inari_trg  route      n/a      n/a      n/a     n/a       0      n/a         metal_1_3.rst
+metal trial, Metal2-Metal3 only  inari_trg  route      n/a      n/a      n/a     n/a       0      n/a         metal_1_3.rst
+metal trial, wires kept          inari_trg  route      n/a      n/a      n/a     n/a       0      n/a         metal_1_3.rst
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+
 Records of checks and trials outside the flow's runs: ``exceptions.rst``
 (every timing exception read against the routed design), ``scan.rst`` (scan
 completeness), ``clock_latency.rst`` (clock insertion per pin group and

@@ -65,11 +65,13 @@ violations and 0 router rule violations.
 
 The router moved released wires next to the new ones: the spare map after
 the fix counts 256 released nets whose wiring differs from 1.2, on every
-layer from Metal2 to TopMetal1. Holding each released net under
-``dont_touch``, or keeping the wires of nets that only gained pins, gave the
-same 256 nets in trial routes, so the neighbours move wherever a new wire
-passes. Holding them takes a route in a separate session with the released
-nets as special wires, which was not done.
+layer from Metal2 to TopMetal1. Three trial routes from the same connect
+stage, outside the flow, did no better: every released net under
+``dont_touch`` changed the same 256 nets, keeping the wires of the nets that
+only gained pins (11 nets unwired in place of 27) changed the same 256, and
+the changed nets held to Metal2 and Metal3 changed 323. The neighbours move
+wherever a new wire passes. Holding them takes a route in a separate
+session with the released nets as special wires, which was not done.
 
 Masks
 =====
