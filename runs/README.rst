@@ -96,6 +96,8 @@ release 1.2, 5f70758       inari_trg  PASS      0.206    0.081  30/30   0    249
 release 1.2, 5f70758       ECO top    PASS      0.231    0.057  31/31   0    261,377     release_1_2.rst
 release 1.2, 5f70758       1.2 tile   PASS      0.232    0.082  29/29   0    497,107     release_1_2.rst
 release 1.2, 5f70758       1.2 top    PASS      0.229    0.057  31/31   0    267,700     release_1_2.rst
+metal 1, c7f58fb (dev)     1.3 top    FAIL      0.229    0.072  29/32   0    267,700     metal_1_3.rst
+metal 1, lvs and levels    1.3 top    PARTIAL   n/a      n/a    2/2    n/a  n/a         metal_1_3.rst
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 
 The development sign-offs of 1.2: spare 1 of the tile failed ``frozen``
@@ -106,6 +108,12 @@ built before the spares were kept off the clock wires, failed ``clocks``
 ``lvs`` and ``drc`` while the tile's run was being redone. Spare 3 of the
 top was stopped after its lvs to leave memory to the release run; every
 check it reached passed.
+
+The development sign-off of 1.3 (metal 1) passed every check but lvs,
+levels and record. Lvs and levels found no run of the 1.2 tile on its GDS,
+which had been rebuilt while the run started; with the tile's run redone
+both passed alone (``--only lvs,levels``). Record needs the row that the
+release run writes. Its DRC took 108 minutes beside other runs.
 
 
 Release 1.2 spare stages (``spare_1_2.rst``), on the released routed
