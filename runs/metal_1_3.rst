@@ -116,6 +116,14 @@ The worst setup path to each register is the snapshot crossing from
 ns, ``spare_top_g06_aoi_0`` 1.21 ns, ``spare_top_g13_inv_1`` 0.28 ns at the
 slow corner). The ORs could not stand at g13 because the select net from
 g06 would then be longer than the reach. The longer paths only help hold.
+Sign-off's worst hold on the development build is +0.072 ns against
++0.057 ns at 1.2, on the same path (``u_readout.g_queue[1].entry[25]`` to
+the scan input of ``u_core_ctrl.staged_thr[88]``, fast corner, both
+modes). The router moved the wire of the clock net
+``clkbuf_6_5__f_u_core_ctrl__0004_``, whose load fell from 181.3 to
+159.5 fF, so the capturing clock arrives 14.7 ps earlier. Setup stays
++0.229 ns.
+
 The ``clk_cfg`` minimum period in the 1.3 top's slow view is 9.18 ns
 against 7.42 ns at 1.2, within the 40 ns period.
 
