@@ -32,6 +32,22 @@ inari_trg_eco,setup_slack_ns,0.231386
 inari_trg_eco,synth_cells,6395
 inari_trg_eco,timed_endpoints,18900
 inari_trg_eco,wire_length_um,1.64936e+06
+inari_trg_metal,bench_readout_cycles,3072
+inari_trg_metal,bench_samples_per_cycle,2
+inari_trg_metal,bench_trigger_latency,35
+inari_trg_metal,cell_area_um2,267702
+inari_trg_metal,core_area_um2,4.08029e+06
+inari_trg_metal,die_area_um2,4.11522e+06
+inari_trg_metal,excepted_endpoints,6980
+inari_trg_metal,exceptions,16
+inari_trg_metal,hold_slack_ns,0.072426
+inari_trg_metal,max_delays_ns,66.667
+inari_trg_metal,period_ns,6.667
+inari_trg_metal,power_mw,215.116
+inari_trg_metal,setup_slack_ns,0.229277
+inari_trg_metal,synth_cells,6366
+inari_trg_metal,timed_endpoints,18900
+inari_trg_metal,wire_length_um,1.65716e+06
 inari_trg_spare,bench_readout_cycles,3072
 inari_trg_spare,bench_samples_per_cycle,2
 inari_trg_spare,bench_trigger_latency,35
