@@ -52,6 +52,54 @@ Clock tree            unchanged; no spare flop is clocked       sign-off ``froze
 Software reads ``REVISION`` to tell the release (interface description,
 Register map). Releases 1.0 to 1.2 read 0 there.
 
+The views of ``make handoff`` on the release 1.3 build (manifest of
+``ac665a8``, clean working tree, release 1.3; SHA-256 shortened to 16
+digits):
+
+=============================  ==================  ============
+File                           SHA-256                    Bytes
+=============================  ==================  ============
+``trg_tile.gds``               d9138202298c61fc      40,910,440
+``trg_tile.lef``               1c0fba4487562420          46,491
+``trg_tile.v``                 77d26cf2e125b8d9       8,005,463
+``trg_tile_fast.lib``          f4680d1cba7f34bc         335,858
+``trg_tile_fast.spef``         6dbf5d8c14ef93ec      43,432,205
+``trg_tile_func.sdc``          a6caadd59bed1efa          32,430
+``trg_tile_pins.csv``          e1ffd0b6a23f9444           6,989
+``trg_tile_pins.rst``          3fd66a44a320ec8f          10,725
+``trg_tile_pins.tcl``          b4e74da3f7341283          11,427
+``trg_tile_power.v``           7ccc978ea41a646f       9,580,163
+``trg_tile_shift.sdc``         157e0f35bce69a39          32,522
+``trg_tile_slow.lib``          6ce6382925deefc6         336,190
+``trg_tile_slow.spef``         9f998e7e57a37079      43,432,205
+``trg_tile_spare_map.csv``     ade08cadfb5b8e65          35,101
+``trg_tile_typ.lib``           d032bb26bfeda0ad         336,200
+``inari_trg.gds``              72f0646154c7b3c8      65,457,760
+``inari_trg.lef``              230318b24645fc69         118,805
+``inari_trg.v``                b81c2b246fe223e9       2,561,553
+``inari_trg_fast.lib``         28e6e08389579dc1         787,552
+``inari_trg_fast.spef``        98abe3811808b4f0      29,506,114
+``inari_trg_func.sdc``         468ebe4ed23bb4ff         162,825
+``inari_trg_gds_layers.csv``   2176626a812aa8f4           2,119
+``inari_trg_pins.csv``         ccaa404a558697f6          17,922
+``inari_trg_pins.rst``         adcebf9bd2f6f31d          26,735
+``inari_trg_pins.tcl``         78846298995f64af          29,219
+``inari_trg_power.v``          6ed2bfa220e01153       3,467,875
+``inari_trg_shift.sdc``        dd4022ad667562a1         163,885
+``inari_trg_slow.lib``         77c6e8a5089dd126         774,934
+``inari_trg_slow.spef``        26de72d78cefc8da      29,506,114
+``inari_trg_spare_map.csv``    fcc7d7d91fc2ae17          33,774
+``inari_trg_typ.lib``          7adf07c66cc5bc50         790,035
+=============================  ==================  ============
+
+Against the release 1.2 hand-off: the top's LEF and both SDCs are the same
+files. The tile's netlists, parasitics, timing views, LEF and SDCs are the
+same files as in 1.2; its GDS differs only in the 69 date records (equal
+once they are masked, a byte comparison made for this record), and each
+pin file only in the commit named in its header. The top's GDS, netlists,
+parasitics and timing views are rebuilt. New: the changed-layer list
+``inari_trg_gds_layers.csv``; both spare maps gain the used/free column.
+
 Release 1.2
 ===========
 

@@ -46,5 +46,13 @@ antennas 0 on every level. The CI dry run (``.ci/run`` in a fresh clone of
 ``7f0aacd``, empty ``HOME``) passed 20 of 20 in 99 minutes beside the
 release run.
 
-Not run on the release build: ``make handoff`` (the session's time ran
-out first), so the 1.3 hand-off checksums are not given.
+``make handoff`` ran on the release build after the sign-off command, in
+the next session (8 s, every view already built): 31 files, manifest of
+``ac665a8`` with a clean working tree (``runs/signoff.csv`` restored first),
+release 1.3, the tile from ``build/trg_tile_spare`` and the top from
+``build/inari_trg_metal``. The checksums are in ``doc/integration.rst``,
+Release 1.3. Against the release 1.2 hand-off, 10 of the tile's 15 files
+and the top's LEF and SDCs are byte-equal; the tile's GDS is equal once its
+69 date records are masked; the pin files differ only in the commit of
+their header; the tile's spare map gains its used/free column (all
+free).
