@@ -266,7 +266,10 @@ sources into ``build/handoff/LEVEL/`` and writes ``build/handoff/MANIFEST.txt``
 with each file's SHA-256, size and the commit it was built from. Nothing of
 it is committed. The timing views are written one corner per session,
 because with several corners loaded the fast view would take the slow
-corner's clock-to-output and hide hold misses at the chip level.
+corner's clock-to-output and hide hold misses at the chip level. In the
+release 1.3 hand-off the tile's clock-to-output of ``trig_local`` at the
+smallest load and slew reads 2.052, 1.232 and 0.771 ns in the slow, typical
+and fast views, so each view carries its own corner's delay.
 
 ==========================================  ===============================================
 File (``LEVEL`` is ``inari_trg`` or         Contents
