@@ -664,3 +664,61 @@ $(METAL_DIR)/paths_metal.%.rpt: $(METAL_DIR)/6_final.odb flow/metal/paths.tcl
 $(METAL)-paths: $(METAL_PATHS)
 	@head -q -n 4 $(METAL_PATHS)
 .PHONY: $(METAL)-paths
+
+# Metal-only fix with held wires, a trial beside the 1.3 build: the same
+# connections, routed in a session where the clock nets and every net with
+# wiring above METAL_HELD_TOP are fixed, so that the masks above that layer
+# stay those of 1.2 (doc/spec.rst, Metal-only fix; runs/metal_held.rst)
+HELD           := inari_trg_metal_held
+HELD_DIR       := $(BUILD)/$(HELD)
+METAL_HELD_TOP := Metal5
+LEF_FILES_$(HELD) := $(LEF_FILES_inari_trg_spare)
+GDS_FILES_$(HELD) := $(GDS_FILES_inari_trg_spare)
+metal_held_inputs        = $(metal_stage_inputs) flow/metal/held.tcl
+metal_held_finish_inputs = $(metal_finish_inputs)
+define held_stamp
+$(HELD_DIR)/.$(1).sha: FORCE | $(METAL_SRC)/.patched $(VIEWS_inari_trg)
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(metal_$(2)_inputs); echo "$(METAL_HELD_TOP)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call held_stamp,held,held))
+$(eval $(call held_stamp,finish,held_finish))
+
+$(HELD_DIR)/9_2_held_in.def $(HELD_DIR)/held_nets.txt &: $(METAL_DIR)/9_1_connect.odb $(METAL_START)/6_final.odb scripts/metal_held.py
+	@mkdir -p $(HELD_DIR)
+	python3 scripts/metal_held.py $(METAL_DIR)/9_1_connect.def --start $(METAL_START)/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  --out $(HELD_DIR)/9_2_held_in.def --table $(HELD_DIR)/held_nets.txt \
+	  > $(HELD_DIR)/metal_held.log || { cat $(HELD_DIR)/metal_held.log; rm -f $(HELD_DIR)/held_nets.txt; exit 1; }
+	@head -n 1 $(HELD_DIR)/metal_held.log
+$(HELD_DIR)/5_3_eco.odb: private PNR_ENV = HELD_DEF=$(HELD_DIR)/9_2_held_in.def HELD_NETS=$(HELD_DIR)/held_nets.txt \
+  HELD_GUIDES=$(METAL_DIR)/9_1_connect.guide HELD_CELLS=$(METAL_DIR)/9_1_connect.released.txt HELD_TOP=$(METAL_HELD_TOP)
+$(HELD_DIR)/5_3_eco.odb: $(HELD_DIR)/9_2_held_in.def $(HELD_DIR)/held_nets.txt $(HELD_DIR)/.held.sha
+	$(call pnr_run_as,$(HELD),flow/metal/held.tcl,9_2_held,inari_trg)
+$(HELD_DIR)/6_final.odb: $(HELD_DIR)/5_3_eco.odb $(HELD_DIR)/.finish.sha
+	$(call pnr_run_as,$(HELD),flow/scripts/finish.tcl,6_final,inari_trg)
+$(HELD_DIR)/6_final.gds: $(HELD_DIR)/6_final.odb scripts/gds_merge.py $(filter $(BUILD)/%,$(GDS_FILES_$(HELD)))
+	$(call gds_merge,$(HELD))
+$(HELD_DIR)/spare_map.csv: $(HELD_DIR)/6_final.odb $(METAL_START)/spare_groups.txt scripts/spare_plan.py flow/spare/mix.txt
+	python3 scripts/spare_plan.py map $(HELD_DIR)/6_final.def --lef $(SPARE_LEFS_inari_trg) --level inari_trg \
+	  --keepout $(SPARE_KEEPOUT_inari_trg) --reach $(SPARE_REACH_inari_trg) --mix flow/spare/mix.txt \
+	  --groups $$(grep -vc '^#' $(METAL_START)/spare_groups.txt) \
+	  --released $(METAL_START)/6_final.def --patch-nets metal_ --out $@ > $(HELD_DIR)/spare_map.log \
+	  || { cat $(HELD_DIR)/spare_map.log; rm -f $@; exit 1; }
+	@grep -v '^  ' $(HELD_DIR)/spare_map.log
+$(HELD_DIR)/gds_layers.csv: $(HELD_DIR)/6_final.gds $(METAL_START)/6_final.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(METAL_START)/6_final.gds $(HELD_DIR)/6_final.gds --csv $@ \
+	  > $(HELD_DIR)/gds_layers.log 2>&1 || { cat $(HELD_DIR)/gds_layers.log; rm -f $@; exit 1; }
+	@cat $(HELD_DIR)/gds_layers.log
+HELD_PATHS := $(foreach c,slow fast,$(HELD_DIR)/paths_held.$(c).rpt)
+$(HELD_DIR)/paths_held.%.rpt: $(HELD_DIR)/6_final.odb flow/metal/paths.tcl
+	CORNERS=$* PATHS_DB=$< PATHS_REPORT=$@ $(call pnr_run_as,$(HELD),flow/metal/paths.tcl,paths_held.$*,inari_trg)
+
+$(HELD)-route: $(HELD_DIR)/5_3_eco.odb
+$(HELD)-final: $(HELD_DIR)/6_final.odb $(HELD_DIR)/6_final.gds
+$(HELD)-map: $(HELD_DIR)/spare_map.csv
+$(HELD)-layers: $(HELD_DIR)/gds_layers.csv
+$(HELD)-paths: $(HELD_PATHS)
+	@head -q -n 4 $(HELD_PATHS)
+.PHONY: $(HELD)-route $(HELD)-final $(HELD)-map $(HELD)-layers $(HELD)-paths

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-list=${1:?usage: checks.sh ci|signoff|eco|spare|metal}
+list=${1:?usage: checks.sh ci|signoff|eco|spare|metal|held}
 logs=build/checks/$list
 mkdir -p "$logs"
 results=$logs/results.txt
@@ -187,6 +187,22 @@ metal_checks() {
     step metal_patch_bad_input env PATCH_TEST_BUILD=build/checks/metal/patch_bad bash tests/metal/patch_bad_input.sh
 }
 
+# Trial beside release 1.3: the same fix routed with held wires, its spare
+# map, changed masks, register paths, pin table, strict antennas and the
+# held-input script's bad-input test
+held_trial() {
+    step held_flow make THREADS=4 inari_trg_metal_held-final
+    step held_map make THREADS=4 inari_trg_metal_held-map
+    step held_layers make THREADS=4 inari_trg_metal_held-layers
+    step held_paths make THREADS=4 inari_trg_metal_held-paths
+    step held_pin_table env LEVEL=inari_trg DEF=build/inari_trg/6_final.def \
+        python3 scripts/pin_table.py --compare build/inari_trg_metal_held/6_final.def
+    step held_bad_input env HELD_TEST_BUILD=build/checks/metal/held_bad bash tests/metal/held_bad_input.sh
+    step signoff_inari_trg_metal_held signoff run signoff/inari_trg_metal_held.toml ${SIGNOFF_ARGS:-}
+    step held_strict_antenna env TOP_BUILD=build/inari_trg_metal_held ANTENNA_BUILD=build/checks/metal/held_antenna \
+        bash scripts/strict_antenna.sh inari_trg
+}
+
 metal_antenna() {
     step metal_strict_antenna env TOP_BUILD=build/inari_trg_metal ANTENNA_BUILD=build/checks/metal/antenna \
         bash scripts/strict_antenna.sh inari_trg
@@ -289,6 +305,10 @@ metal)
     step signoff_inari_trg_metal signoff run signoff/inari_trg_metal.toml ${SIGNOFF_ARGS:-}
     metal_checks
     metal_antenna
+    ;;
+held)
+    # The held-wire trial alone, on a built release 1.3
+    held_trial
     ;;
 *)
     echo "unknown list: $list"
