@@ -37,7 +37,11 @@ outputs of its domain must be known at every change and at every edge:
 and ``cfg_rdata`` for ``rst_cfg_n``. ``rd_data`` must be known at every edge
 at which ``rd_valid`` is high. ``smp_data`` and ``rd_ready`` are unknown while
 ``rst_core_n`` is low and random after it, with an impulse every 97 cycles.
-``scan_in`` stays unknown throughout.
+``scan_in`` stays unknown throughout. Between requests ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` are unknown, since the master holds them only
+while it requests (interface description, Register port). The reads cover
+0x0000 to 0x0009 and 0x0009 again in the first cycles after a ``clk_cfg``
+reset.
 
 The commits follow partial configurations, so that every register that was
 not written carries its reset value into the active set. An unknown
@@ -172,9 +176,11 @@ extraction of each level at each corner.
 =================  ==============================  =====================================
 Check              Netlists                        Result
 =================  ==============================  =====================================
-Four-state start   RTL, seed 1                     pass, 17,904 ``clk_core`` and 2,985
-                                                   ``clk_cfg`` edges, 4 triggers, 6,553
-                                                   words read
+Four-state start   RTL, seed 1                     pass, 16,893 ``clk_core`` and 2,817
+                                                   ``clk_cfg`` edges, 3 triggers, 6,502
+                                                   words read (unknown inputs between
+                                                   requests; the earlier bench read
+                                                   17,904, 2,985, 4 and 6,553)
 Four-state start   routed, both levels             pass
 Scan shift         tile, routed                    pass, 4 chains of 811 (3,244 flops)
 Scan shift         top and tile, routed            pass, 8 chains of up to 1,963
@@ -219,6 +225,8 @@ Four-state start   RTL with the reset of ``shadow_ptc``      121 unknown values:
                    removed                                   ``STATUS`` reads, then ``trig_out``
 Four-state start   synthesized top with ``RESET_B`` of       20,721 unknown values on ``rd_valid``
                    ``u_regs.shadow_ptc[3]`` tied high        and ``rd_first``
+Four-state start   1.3 RTL whose request decode takes        218 unknown values on ``cfg_ack``
+                   ``cfg_we`` without ``cfg_req``            from the first idle cycle on
 Scan shift         tile netlist with one ``SCD`` left open   chain 2 never known, 0 of 256 bits
                                                              compared
 Scan shift         top netlist with one ``SCD`` left open    chain 5 never known

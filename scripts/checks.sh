@@ -168,6 +168,8 @@ metal_checks() {
     step metal_scan_bad_input env $metal_env SPARE_TEST_BUILD=build/checks/metal/scan_bad \
         bash tests/scan/spare_bad_input.sh inari_trg
     step metal_scan_shift env $metal_env SCAN_BUILD=build/checks/metal/shift bash tests/scan/run.sh inari_trg
+    step metal_xcheck_rtl env XCHECK_BUILD=build/checks/metal/xcheck_rtl \
+        bash tests/xcheck/run.sh rtl build/metal/src/rtl
     step metal_xcheck_netlist env XCHECK_BUILD=build/checks/metal/xcheck \
         bash tests/xcheck/run.sh netlist "$top/6_final.v" "$tile/6_final.v"
     step metal_flat_timing env $metal_env FLAT_BUILD=build/checks/metal/timing bash scripts/flat_timing.sh final final
@@ -198,6 +200,8 @@ held_trial() {
     step held_pin_table env LEVEL=inari_trg DEF=build/inari_trg/6_final.def \
         python3 scripts/pin_table.py --compare build/inari_trg_metal_held/6_final.def
     step held_bad_input env HELD_TEST_BUILD=build/checks/metal/held_bad bash tests/metal/held_bad_input.sh
+    step held_xcheck_netlist env XCHECK_BUILD=build/checks/metal/held_xcheck \
+        bash tests/xcheck/run.sh netlist build/inari_trg_metal_held/6_final.v build/trg_tile_spare/6_final.v
     step signoff_inari_trg_metal_held signoff run signoff/inari_trg_metal_held.toml ${SIGNOFF_ARGS:-}
     step held_strict_antenna env TOP_BUILD=build/inari_trg_metal_held ANTENNA_BUILD=build/checks/metal/held_antenna \
         bash scripts/strict_antenna.sh inari_trg

@@ -156,6 +156,10 @@ module xcheck_tb;
     read_data = cfg_rdata;
     @(negedge clk_cfg);
     cfg_req = 1'b0;
+    // The master holds direction, address and data only while it requests
+    cfg_we = 1'bx;
+    cfg_addr = 'x;
+    cfg_wdata = 'x;
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] data);
@@ -244,7 +248,7 @@ module xcheck_tb;
     write(16'h0019, 32'd20000);
     write(16'h0028, 32'h0000_1020);
     commit();
-    for (int address = 16'h0000; address <= 16'h0006; address++) begin
+    for (int address = 16'h0000; address <= 16'h0009; address++) begin
       read(16'(address), value);
     end
 
@@ -259,6 +263,9 @@ module xcheck_tb;
     write(16'h0001, 32'h0003_00F1);
     commit();
     reset_cfg();
+    // REVISION (0 before release 1.3) in the first cycles after the reset
+    read(16'h0009, value);
+    $display("xcheck_tb: REVISION %h after a clk_cfg reset", value);
     core_cycles(200);
     reset_core();
     write(16'h0002, 32'd100);
