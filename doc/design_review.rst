@@ -726,9 +726,13 @@ also runs on the routed 1.3 netlist (gatesim).
      - major
      - Full sign-off timing on the 1.3 database; clock nets that grew are
        wired again by the route stage (none grew); the spare map lists
-       the released nets whose wiring changed. Not held fixed: the
-       router was not told to keep released wires, so 256 released nets
-       changed wiring (``runs/metal_1_3.rst``).
+       the released nets whose wiring changed. Not held fixed in 1.3:
+       the router was not told to keep released wires, so 256 released
+       nets changed wiring (``runs/metal_1_3.rst``). A trial beside 1.3
+       holds the clock nets and every net above Metal5 as fixed wires:
+       95 other released nets move, TopMetal1 and TopVia1 stay, eight
+       masks change, and its development sign-off passed
+       (``runs/metal_held.rst``). Release 1.3 keeps its ten masks.
    * - R13-9
      - Crossing into ``cfg_rdata``
      - The snapshot crossing ends on the three changed registers; an
@@ -811,8 +815,12 @@ also runs on the routed 1.3 netlist (gatesim).
      - X on the port between requests
      - The netlist may carry an X on ``cfg_addr`` into ``cfg_rdata``.
      - question
-     - Four-state run on the 1.3 netlist (``metal_`` step). Open: it
-       does not drive X on ``cfg_addr`` between requests.
+     - Four-state run on the 1.3 RTL and netlist (``metal_xcheck_rtl``,
+       ``metal_xcheck_netlist``) with ``cfg_we``, ``cfg_addr`` and
+       ``cfg_wdata`` unknown between requests and 0x0009 read after a
+       ``clk_cfg`` reset: no unknown ``cfg_ack`` or ``cfg_rdata``. A 1.3
+       RTL copy whose request decode takes ``cfg_we`` without ``cfg_req``
+       fails it with 218 unknown values.
    * - R13-20
      - Documentation gaps
      - The model exception, the rebuilt and unchanged views and the

@@ -916,7 +916,12 @@ steps.
    move released wires on those layers to make room. Vias Via1 to TopVia1
    may change too. TopMetal2 and TopVia2 belong to the chip and stay
    empty. All other layers, the front-end layers and ``Cont`` included,
-   must stay as released, and so must the fill.
+   must stay as released, and so must the fill. Release 1.3 was routed so.
+   The held-wire route (``flow/metal/held.tcl``, a trial beside 1.3) fixes
+   every clock net and every net with wiring above a held layer, keeps the
+   wiring of nets that only gained a pin, and cuts back that of nets that
+   lost one to the pin's branch (``scripts/metal_held.py``). Only the
+   layers up to the held layer can then change.
 6. Antenna violations are cured without diodes, since a diode is a new cell
    and so a base-layer change. The router cures them with metal bridges
    (a jump to a higher layer near the gate), and the stage fails when any

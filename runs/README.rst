@@ -97,7 +97,15 @@ release 1.2, 5f70758       ECO top    PASS      0.231    0.057  31/31   0    261
 release 1.2, 5f70758       1.2 tile   PASS      0.232    0.082  29/29   0    497,107     release_1_2.rst
 release 1.2, 5f70758       1.2 top    PASS      0.229    0.057  31/31   0    267,700     release_1_2.rst
 metal 1, c7f58fb (dev)     1.3 top    FAIL      0.229    0.072  29/32   0    267,700     metal_1_3.rst
-metal 1, lvs and levels    1.3 top    PARTIAL   n/a      n/a    2/2    n/a  n/a         metal_1_3.rst
+metal 1, lvs and levels    1.3 top    PARTIAL   n/a      n/a    2/2     n/a  n/a         metal_1_3.rst
+release 1.3, ac665a8       trg_tile   PASS      0.223    0.082  28/28   0    490,481     release_1_3.rst
+release 1.3, ac665a8       inari_trg  PASS      0.206    0.081  30/30   0    249,747     release_1_3.rst
+release 1.3, ac665a8       ECO top    PASS      0.231    0.057  31/31   0    261,377     release_1_3.rst
+release 1.3, ac665a8       1.2 tile   PASS      0.232    0.082  29/29   0    497,107     release_1_3.rst
+release 1.3, ac665a8       1.2 top    PASS      0.229    0.057  31/31   0    267,700     release_1_3.rst
+release 1.3, ac665a8       1.3 top    PASS      0.229    0.072  31/31   0    267,700     release_1_3.rst
+held 1, 14ba61c (dev)      held top   FAIL      0.229    0.057  31/32   0    267,700     metal_held.rst
+held 2, 14ba61c (dev)      held top   PASS      0.229    0.057  31/31   0    267,700     metal_held.rst
 =========================  =========  ========  =======  =====  ======  ===  ==========  ==========================
 
 The development sign-offs of 1.2: spare 1 of the tile failed ``frozen``
@@ -114,6 +122,10 @@ levels and record. Lvs and levels found no run of the 1.2 tile on its GDS,
 which had been rebuilt while the run started; with the tile's run redone
 both passed alone (``--only lvs,levels``). Record needs the row that the
 release run writes. Its DRC took 108 minutes beside other runs.
+
+The held-wire trial (held 1 and 2, ``metal_held.rst``) was signed off in
+development: held 1 passed every check but ``record``, which had no row;
+held 2 ran with ``--record`` and passed.
 
 
 Release 1.2 spare stages (``spare_1_2.rst``), on the released routed
@@ -142,6 +154,13 @@ metal 1, 10 spares               inari_trg  final      0.258    0        0.096  
 metal trial, nets dont_touch     inari_trg  route      n/a      n/a      n/a     n/a       0      n/a         metal_1_3.rst
 metal trial, Metal2-Metal3 only  inari_trg  route      n/a      n/a      n/a     n/a       0      n/a         metal_1_3.rst
 metal trial, wires kept          inari_trg  route      n/a      n/a      n/a     n/a       0      n/a         metal_1_3.rst
+held trial, every net held       inari_trg  route      n/a      n/a      n/a     n/a       31     n/a         metal_held.rst
+held trial, gained wiring kept   inari_trg  route      n/a      n/a      n/a     n/a       30     n/a         metal_held.rst
+held trial, own global route     inari_trg  route      n/a      n/a      n/a     n/a       34     n/a         metal_held.rst
+held trial, bare pins freed      inari_trg  route      n/a      n/a      n/a     n/a       77     n/a         metal_held.rst
+held trial, above Metal3         inari_trg  route      n/a      n/a      n/a     n/a       7      n/a         metal_held.rst
+held trial, above Metal4         inari_trg  route      n/a      n/a      n/a     n/a       0      n/a         metal_held.rst
+held 1, above Metal5             inari_trg  final      0.258    0        0.086   n/a       0      n/a         metal_held.rst
 ===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
 
 Records of checks and trials outside the flow's runs: ``exceptions.rst``

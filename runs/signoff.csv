@@ -48,6 +48,22 @@ inari_trg_metal,setup_slack_ns,0.229277
 inari_trg_metal,synth_cells,6366
 inari_trg_metal,timed_endpoints,18900
 inari_trg_metal,wire_length_um,1.65716e+06
+inari_trg_metal_held,bench_readout_cycles,3072
+inari_trg_metal_held,bench_samples_per_cycle,2
+inari_trg_metal_held,bench_trigger_latency,35
+inari_trg_metal_held,cell_area_um2,267702
+inari_trg_metal_held,core_area_um2,4.08029e+06
+inari_trg_metal_held,die_area_um2,4.11522e+06
+inari_trg_metal_held,excepted_endpoints,6980
+inari_trg_metal_held,exceptions,16
+inari_trg_metal_held,hold_slack_ns,0.057043
+inari_trg_metal_held,max_delays_ns,66.667
+inari_trg_metal_held,period_ns,6.667
+inari_trg_metal_held,power_mw,215.117
+inari_trg_metal_held,setup_slack_ns,0.229109
+inari_trg_metal_held,synth_cells,6366
+inari_trg_metal_held,timed_endpoints,18900
+inari_trg_metal_held,wire_length_um,1.65717e+06
 inari_trg_spare,bench_readout_cycles,3072
 inari_trg_spare,bench_samples_per_cycle,2
 inari_trg_spare,bench_trigger_latency,35
