@@ -661,8 +661,10 @@ also runs on the routed 1.3 netlist (gatesim).
        after ``clk_cfg`` resets that cut a status read, after and during a
        core reset. The reused nets are proved over the 21 port register
        outputs alone (``scripts/metal_patch.py check``), so no core
-       signal is in the term. A ``rst_cfg_n`` in the acknowledge cycle of
-       a 0x0009 read is not run.
+       signal is in the term. Register run: ``rst_cfg_n`` 2, 12 and 31 ns
+       into the acknowledge cycle of a 0x0009 read (no transfer,
+       ``cfg_ack`` and ``cfg_rdata`` low at once, 0x00000103 on the next
+       read); an acknowledge register with a synchronous reset fails it.
    * - R13-2
      - The exact read-accept term
      - "Request valid" could be read as ``request_q``, which would return
@@ -681,7 +683,9 @@ also runs on the routed 1.3 netlist (gatesim).
      - minor
      - Interface description, Requests that meet: acknowledged at once
        and ignored, as the RTL does (``ack_next`` waits only for shadow
-       and ``COMMIT`` writes). Not simulated during a commit.
+       and ``COMMIT`` writes). Register run: a write to 0x0009 while a
+       commit is in flight, acknowledged within the cycles of a write to
+       ``ID``; a decode that holds it behind the commit fails the run.
    * - R13-4
      - Aliases of 0x0009
      - The first text called every alias with bits [15:4] unmapped, but

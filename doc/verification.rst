@@ -392,7 +392,19 @@ the specification (Revision): its value, 0x000A to 0x000F, 0x0009 with each
 of bits 4 to 15 set (0x0019 and 0x0029 return their own shadow registers),
 writes of 0xFFFFFFFF and 0 to it, and reads in the first cycle after each
 reset, during a core reset, right after a status read and while a commit is
-in flight, each as fast as an ``ID`` read. Every bench run of 1.1 passes on
+in flight, each as fast as an ``ID`` read. It also cuts three reads of
+0x0009 with ``rst_cfg_n`` 2, 12 and 31 ns into their acknowledge cycle
+(``cfg_ack`` and ``cfg_rdata`` must be low 1 ns after, no transfer, and the
+next read in the first cycle after the reset returns 0x00000103), and
+writes 0x0009 while a commit is in flight, which must be acknowledged
+within the cycles of a write to ``ID`` and change nothing. On 1.3 RTL copies
+a request decode that holds a 0x0009 write behind a commit (11 cycles
+against 3) and an acknowledge register with a synchronous reset each fail
+the register run. These cases were run in the simulator, where all 12
+bench runs pass on the 1.3 sources. In Verilator, which sign-off uses, a
+draft that cut at 20 ns failed: that cut fell on the falling ``clk_cfg``
+edge, at which the bench's monitor samples, so the bench raced itself. The
+committed cuts avoid both edges. Every bench run of 1.1 passes on
 the 1.3 sources; on the 1.1 sources, or with the value set to 0x00000102,
 the register run fails. Sign-off runs the bench on the routed 1.3 netlist
 (gatesim) and proves it against the 1.3 RTL (rtl) and the resynthesized 1.3

@@ -75,15 +75,18 @@ index 49c2e9b..76c3bbd 100644
      done = 1;
      if (trace)
 diff --git a/tb/inari_trg_tb_runs.svh b/tb/inari_trg_tb_runs.svh
-index 9d91e92..cebb8f8 100644
+index 9d91e92..8b10600 100644
 --- a/tb/inari_trg_tb_runs.svh
 +++ b/tb/inari_trg_tb_runs.svh
-@@ -1653,6 +1653,45 @@
+@@ -1653,6 +1653,83 @@
  
    // Register map
  
 +  int id_cycles;
++  int ro_write_cycles;
 +  int revision_reads;
++  // away from both clk_cfg edges, at which the bench's monitor samples
++  real revision_cut_ns[3] = '{2.0, 12.0, 31.0};
 +
 +  // REVISION is served at once like ID, so unless a clk_cfg reset has just
 +  // ended it may take no more clk_cfg cycles than the ID read of this run
@@ -121,10 +124,45 @@ index 9d91e92..cebb8f8 100644
 +    check_revision($sformatf("status read cut at core cycle %0d", cut), 1, 0);
 +  endtask
 +
++  // A clk_cfg reset asserted in the acknowledge cycle of a REVISION read:
++  // no transfer, cfg_ack low at once, and REVISION read again in the first
++  // cycle after the reset
++  task automatic revision_reset_at_ack(real after_ns);
++    bit [31:0] value;
++    bit done;
++    bit acked;
++    fork
++      cfg_access(0, ADDR_REVISION, 0, value, done);
++      begin
++        // the acknowledge of this request, seen just after the edge that raised it
++        forever begin
++          @(posedge clk_cfg);
++          #0.5;
++          if (cfg_req === 1'b1 && cfg_ack === 1'b1)
++            break;
++        end
++        acked = 1;
++        #(after_ns - 0.5);
++        rst_cfg_n = 0;
++        #1.0;
++        if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0)
++          bench_error($sformatf("cfg_ack %b cfg_rdata %h with rst_cfg_n low in a REVISION acknowledge",
++                                cfg_ack, cfg_rdata));
++        #159.0;
++        rst_cfg_n = 1;
++      end
++    join
++    if (!acked)
++      bench_error("testbench: no acknowledge of REVISION to cut");
++    if (done)
++      bench_error($sformatf("REVISION read completed although rst_cfg_n fell %0.1f ns into its acknowledge", after_ns));
++    check_revision($sformatf("first cycle after a reset %0.1f ns into a REVISION acknowledge", after_ns), 1, 0);
++  endtask
++
    task automatic run_registers();
      image_t img;
      bit [31:0] value;
-@@ -1664,8 +1703,12 @@
+@@ -1664,8 +1741,12 @@
      start_run();
      set_sources(SRC_ZERO);
      ready_mode = READY_HIGH;
@@ -137,7 +175,7 @@ index 9d91e92..cebb8f8 100644
      for (int a = 0; a < 'h40; a++)
        read_reg(a, value);
  
-@@ -1679,7 +1722,7 @@
+@@ -1679,7 +1760,7 @@
      end
  
      // unmapped addresses: acknowledged, writes ignored, reads zero
@@ -146,7 +184,7 @@ index 9d91e92..cebb8f8 100644
        unmapped.push_back(a);
      for (int a = 'h1C; a < 'h20; a++)
        unmapped.push_back(a);
-@@ -1696,6 +1739,19 @@
+@@ -1696,6 +1777,19 @@
        unmapped.push_back(ADDR_HIT_TIME | (1 << bit_index));
        unmapped.push_back(ADDR_HIT_CHANNELS | (1 << bit_index));
      end
@@ -166,7 +204,13 @@ index 9d91e92..cebb8f8 100644
      for (int i = 0; i < 16; i++)
        unmapped.push_back(urange('h40, 'hFFFF));
      foreach (unmapped[i]) begin
-@@ -1724,12 +1780,26 @@
+@@ -1719,17 +1813,39 @@
+ 
+     // writes to read-only registers and COMMIT without bit 0
+     write_reg(ADDR_ID, 32'hFFFF_FFFF);
++    ro_write_cycles = last_access_cycles;
+     write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+     write_reg(ADDR_LOST_HITS, 32'hFFFF_FFFF);
      write_reg(ADDR_EVENTS, 32'hFFFF_FFFF);
      write_reg(ADDR_HIT_TIME, 32'hFFFF_FFFF);
      write_reg(ADDR_HIT_CHANNELS, 32'hFFFF_FFFF);
@@ -191,10 +235,17 @@ index 9d91e92..cebb8f8 100644
 +    check_revision("back to back after a status read", 1);
 +    for (int cut = 2; cut < 16; cut += 4)
 +      revision_after_cut(cut);
++    for (int a = 0; a < IMAGE_WORDS; a++)
++      read_reg(a, value);
++
++    // rst_cfg_n early, before and after the falling edge in the acknowledge
++    // cycle of a REVISION read
++    foreach (revision_cut_ns[i])
++      revision_reset_at_ack(revision_cut_ns[i]);
      for (int a = 0; a < IMAGE_WORDS; a++)
        read_reg(a, value);
  
-@@ -1737,7 +1807,26 @@
+@@ -1737,7 +1853,26 @@
      set_source(3, SRC_DC, MARKER_LEVEL);
      wait_core(100);
      calibrate(3, 1023);
@@ -222,7 +273,7 @@ index 9d91e92..cebb8f8 100644
      wait_core(20);
  
      // writes during a commit are held and stay out of its set
-@@ -1745,6 +1834,9 @@
+@@ -1745,6 +1880,9 @@
      img[ADDR_THR + 3] = THR_OFF;
      write_image(img);
      commit(COMMIT_EXACT, apply);
@@ -232,7 +283,27 @@ index 9d91e92..cebb8f8 100644
      read_reg(ADDR_THR + 2, value);
      read_reg(ADDR_ID, value);
      read_reg(ADDR_COMMIT, value);
-@@ -1770,6 +1862,7 @@
+@@ -1759,6 +1897,19 @@
+     wait_core(100);
+     read_status();
+ 
++    // a write to REVISION while a commit is in flight is acknowledged at
++    // once, like one to ID, and changes nothing
++    commit(COMMIT_EXACT, apply);
++    write_reg(ADDR_REVISION, 32'hFFFF_FFFF);
++    if (last_access_cycles > ro_write_cycles)
++      bench_error($sformatf("write to REVISION during a commit took %0d clk_cfg cycles, one to ID %0d",
++                            last_access_cycles, ro_write_cycles));
++    else if (last_transfer_ps > core_edge_ps(held_until_edge))
++      bench_error("testbench: REVISION write ended after the commit");
++    check_revision("after a write to REVISION during a commit", 0, 0);
++    wait_core(100);
++    read_status();
++
+     // COMMIT without bit 0 starts nothing
+     write_reg(ADDR_THR + 3, THR_OFF);
+     write_reg(ADDR_COMMIT, 0);
+@@ -1770,6 +1921,7 @@
      wait_core(100);
      read_status();
      read_reg(ADDR_COMMIT, value);
