@@ -262,6 +262,7 @@ ci)
     # their own. The fix starts from the 1.2 top, which CI does not build.
     step metal_assign_bad_input env METAL_TEST_BUILD=build/checks/ci/metal_assign_bad bash tests/metal/assign_bad_input.sh
     step metal_patch_bad_input env PATCH_TEST_BUILD=build/checks/ci/metal_patch_bad bash tests/metal/patch_bad_input.sh
+    step metal_held_bad_input env HELD_TEST_BUILD=build/checks/ci/metal_held_bad bash tests/metal/held_bad_input.sh
     ;;
 signoff)
     # Every build: release 1.0 from its sources to GDS, the 1.1 ECO, the 1.2
