@@ -142,7 +142,8 @@ uncommitted, 3,054 s): **SIGNOFF PASS**, 31 checks, with ``frozen``
 (base layers, pins, pin order, outline, placement, clock tree against the
 1.2 DEF) and the goals cells added, removed, moved and resized 0. A first
 run without ``--record`` passed every check but ``record``, which had no
-row yet.
+row yet. The recorded run read the DEF that the committed stage script made;
+a second run of that script gave a byte-equal ``5_3_eco.def``.
 
 Sign-off slack in ns, func mode (shift in ``report.json``):
 
