@@ -404,7 +404,8 @@ the register run. These cases were run in the simulator, where all 12
 bench runs pass on the 1.3 sources. In Verilator, which sign-off uses, a
 draft that cut at 20 ns failed: that cut fell on the falling ``clk_cfg``
 edge, at which the bench's monitor samples, so the bench raced itself. The
-committed cuts avoid both edges. Every bench run of 1.1 passes on
+committed cuts avoid both edges, and all 12 runs pass in Verilator too
+(built with ``-O0``, since the usual build took two hours). Every bench run of 1.1 passes on
 the 1.3 sources; on the 1.1 sources, or with the value set to 0x00000102,
 the register run fails. Sign-off runs the bench on the routed 1.3 netlist
 (gatesim) and proves it against the 1.3 RTL (rtl) and the resynthesized 1.3
