@@ -35,6 +35,8 @@ module inari_trg (
   logic [2:0]             snapshot_status;
   logic [15:0]            snapshot_lost_hits;
   logic [15:0]            snapshot_events;
+  logic [31:0]            snapshot_hit_time;
+  logic [3:0]             snapshot_hit_channels;
 
   logic [64*SECTIONS-1:0] shadow_coef;
   logic [95:0]            shadow_thr;
@@ -68,6 +70,8 @@ module inari_trg (
   logic                   trig_en;
   logic [15:0]            lost_hits;
   logic [15:0]            events;
+  logic [31:0]            hit_time;
+  logic [3:0]             hit_channels;
 
   logic                   ring_ready;
   logic [1:0]             ring_state;
@@ -117,6 +121,8 @@ module inari_trg (
     .snapshot_status    (snapshot_status),
     .snapshot_lost_hits (snapshot_lost_hits),
     .snapshot_events    (snapshot_events),
+    .snapshot_hit_time     (snapshot_hit_time),
+    .snapshot_hit_channels (snapshot_hit_channels),
     .shadow_coef        (shadow_coef),
     .shadow_thr         (shadow_thr),
     .shadow_align       (shadow_align),
@@ -162,9 +168,13 @@ module inari_trg (
     .trig_en_active     (trig_en),
     .lost_hits          (lost_hits),
     .events             (events),
+    .hit_time           (hit_time),
+    .hit_channels       (hit_channels),
     .snapshot_status    (snapshot_status),
     .snapshot_lost_hits (snapshot_lost_hits),
-    .snapshot_events    (snapshot_events)
+    .snapshot_events    (snapshot_events),
+    .snapshot_hit_time     (snapshot_hit_time),
+    .snapshot_hit_channels (snapshot_hit_channels)
   );
 
   // Feeder
@@ -260,7 +270,9 @@ module inari_trg (
     .trig_en        (trig_en),
     .trig_out       (trig_out),
     .lost_hits      (lost_hits),
-    .events         (events)
+    .events         (events),
+    .hit_time       (hit_time),
+    .hit_channels   (hit_channels)
   );
 
   // Ring buffers

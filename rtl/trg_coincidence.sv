@@ -4,7 +4,9 @@
 // history and stretched over WINDOW cycles. The vote register is high when at
 // least VOTE_K enabled channels are stretched high, and a hit is its rising
 // edge. A hit is accepted when the trigger is enabled and the ring reports
-// that the whole event would hold pairs written since reset or re-arm.
+// that the whole event would hold pairs written since reset or re-arm. A
+// free-running cycle count and the vote inputs of the edge at which the vote
+// rose are kept for each accepted hit.
 module trg_coincidence (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,7 +24,9 @@ module trg_coincidence (
   output logic        trig_en,
   output logic        trig_out,
   output logic [15:0] lost_hits,
-  output logic [15:0] events
+  output logic [15:0] events,
+  output logic [31:0] hit_time,
+  output logic [3:0]  hit_channels
 );
 
   logic [19:0]      delay;
@@ -40,6 +44,11 @@ module trg_coincidence (
   logic             vote;
   logic             vote_previous;
   logic             hit;
+  logic [15:0]      cycle_low;
+  logic [15:0]      cycle_high;
+  logic             low_carry;
+  logic [31:0]      cycle;
+  logic [3:0]       voters;
 
   // Active settings, loaded with the tagged pair's trig_local
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,6 +133,42 @@ module trg_coincidence (
       end
       if (hit && trig_en && !accept && lost_hits != 16'hFFFF) begin
         lost_hits <= lost_hits + 16'd1;
+      end
+    end
+  end
+
+  // Cycle count, split at bit 16. The carry into the upper half is
+  // registered one edge ahead, when the lower half is 0xFFFE, so that each
+  // half is a 16-bit increment and the count still steps by one every edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_low  <= '0;
+      cycle_high <= '0;
+      low_carry  <= 1'b0;
+    end else begin
+      cycle_low <= cycle_low + 16'd1;
+      low_carry <= (cycle_low == 16'hFFFE);
+      if (low_carry) begin
+        cycle_high <= cycle_high + 16'd1;
+      end
+    end
+  end
+
+  assign cycle = {cycle_high, cycle_low};
+
+  // Hit time and voting channels: cycle holds the count of the edge before,
+  // and voters the vote inputs that the vote register took at that edge, so
+  // an accepted hit keeps the edge at which its vote rose
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      voters       <= '0;
+      hit_time     <= '0;
+      hit_channels <= '0;
+    end else begin
+      voters <= stretched & mask;
+      if (accept) begin
+        hit_time     <= cycle;
+        hit_channels <= voters;
       end
     end
   end

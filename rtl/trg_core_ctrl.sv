@@ -5,7 +5,8 @@
 // stayed high, and after the tile latency plus the top's trig_local register
 // the coincidence is told to load the same set. Only then is the request
 // acknowledged, so staging never changes while a tagged pair is in flight. The
-// status request copies the ring state and the hit counters into a snapshot.
+// status request copies the ring state, the hit counters and the last accepted
+// hit's time and channels into a snapshot.
 module trg_core_ctrl #(
   parameter int SECTIONS = 2
 ) (
@@ -40,9 +41,13 @@ module trg_core_ctrl #(
   input  logic                     trig_en_active,
   input  logic [15:0]              lost_hits,
   input  logic [15:0]              events,
+  input  logic [31:0]              hit_time,
+  input  logic [3:0]               hit_channels,
   output logic [2:0]               snapshot_status,
   output logic [15:0]              snapshot_lost_hits,
-  output logic [15:0]              snapshot_events
+  output logic [15:0]              snapshot_events,
+  output logic [31:0]              snapshot_hit_time,
+  output logic [3:0]               snapshot_hit_channels
 );
 
   // Edges from apply to the coincidence load, counted from the edge after apply is set
@@ -193,10 +198,14 @@ module trg_core_ctrl #(
       snapshot_status    <= '0;
       snapshot_lost_hits <= '0;
       snapshot_events    <= '0;
+      snapshot_hit_time     <= '0;
+      snapshot_hit_channels <= '0;
     end else begin
       snapshot_status    <= {trig_en_active, ring_state};
       snapshot_lost_hits <= lost_hits;
       snapshot_events    <= events;
+      snapshot_hit_time     <= hit_time;
+      snapshot_hit_channels <= hit_channels;
     end
   end
 

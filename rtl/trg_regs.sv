@@ -25,6 +25,8 @@ module trg_regs #(
   input  logic [2:0]             snapshot_status,
   input  logic [15:0]            snapshot_lost_hits,
   input  logic [15:0]            snapshot_events,
+  input  logic [31:0]            snapshot_hit_time,
+  input  logic [3:0]             snapshot_hit_channels,
   output logic [64*SECTIONS-1:0] shadow_coef,
   output logic [95:0]            shadow_thr,
   output logic [7:0]             shadow_align,
@@ -43,6 +45,10 @@ module trg_regs #(
   localparam logic [15:0] ADDR_STATUS    = 16'h0004;
   localparam logic [15:0] ADDR_LOST_HITS = 16'h0005;
   localparam logic [15:0] ADDR_EVENTS    = 16'h0006;
+  localparam logic [15:0] ADDR_HIT_TIME  = 16'h0007;
+  localparam logic [15:0] ADDR_HIT_CHAN  = 16'h0008;
+  localparam logic [15:0] ADDR_REVISION  = 16'h0009;
+  localparam logic [31:0] REVISION       = 32'h0000_0103;
 
 
   logic        request_q;
@@ -101,7 +107,8 @@ module trg_regs #(
   assign hit_control  = (address_q == ADDR_CONTROL);
   assign hit_posttrig = (address_q == ADDR_POSTTRIG);
   assign hit_commit   = (address_q == ADDR_COMMIT);
-  assign hit_status   = (address_q == ADDR_STATUS) | (address_q == ADDR_LOST_HITS) | (address_q == ADDR_EVENTS);
+  assign hit_status   = (address_q == ADDR_STATUS) | (address_q == ADDR_LOST_HITS) | (address_q == ADDR_EVENTS) |
+                        (address_q == ADDR_HIT_TIME) | (address_q == ADDR_HIT_CHAN);
   assign hit_align    = (address_q[15:2] == 14'h0004);
   assign hit_delay    = (address_q[15:2] == 14'h0005);
   assign hit_thr      = (address_q[15:2] == 14'h0006);
@@ -168,6 +175,9 @@ module trg_regs #(
     if (address_q == ADDR_ID) begin
       read_value = {24'h545247, 8'(SECTIONS)};
     end
+    if (address_q == ADDR_REVISION) begin
+      read_value = REVISION;
+    end
     if (hit_control) begin
       read_value = {12'd0, shadow_window, 6'd0, shadow_vote, shadow_mask, 3'd0, shadow_trig_en};
     end
@@ -198,6 +208,8 @@ module trg_regs #(
       ADDR_STATUS:    status_value = {29'd0, snapshot_status};
       ADDR_LOST_HITS: status_value = {16'd0, snapshot_lost_hits};
       ADDR_EVENTS:    status_value = {16'd0, snapshot_events};
+      ADDR_HIT_TIME:  status_value = snapshot_hit_time;
+      ADDR_HIT_CHAN:  status_value = {28'd0, snapshot_hit_channels};
       default:        status_value = '0;
     endcase
   end

@@ -15,6 +15,9 @@ package inari_trg_bench_pkg;
   localparam int ADDR_STATUS = 'h04;
   localparam int ADDR_LOST_HITS = 'h05;
   localparam int ADDR_EVENTS = 'h06;
+  localparam int ADDR_HIT_TIME = 'h07;
+  localparam int ADDR_HIT_CHANNELS = 'h08;
+  localparam int ADDR_REVISION = 'h09;
   localparam int ADDR_ALIGN = 'h10;
   localparam int ADDR_DELAY = 'h14;
   localparam int ADDR_THR = 'h18;
@@ -22,6 +25,9 @@ package inari_trg_bench_pkg;
   localparam int IMAGE_WORDS = 'h30;
 
   typedef bit [31:0] image_t [IMAGE_WORDS];
+
+  // release 1.3: MAJOR 1, MINOR 3
+  localparam bit [31:0] REVISION = 32'h0000_0103;
 
   // ring states as STATUS reports them
   localparam int RING_FILL = 0;
@@ -47,7 +53,8 @@ package inari_trg_bench_pkg;
   endfunction
 
   function automatic bit is_status_addr(int addr);
-    return addr == ADDR_STATUS || addr == ADDR_LOST_HITS || addr == ADDR_EVENTS;
+    return addr == ADDR_STATUS || addr == ADDR_LOST_HITS || addr == ADDR_EVENTS || addr == ADDR_HIT_TIME ||
+           addr == ADDR_HIT_CHANNELS;
   endfunction
 
   function automatic bit [31:0] field_mask(int addr);
@@ -117,11 +124,41 @@ package inari_trg_bench_pkg;
     longint last_edge;
   } status_read_t;
 
+  // EVENTS, HIT_TIME and HIT_CHANNELS read between two equal EVENTS reads
+  typedef struct packed {
+    bit [31:0] events;
+    bit [31:0] hit_time;
+    bit [31:0] hit_channels;
+    longint last_edge;
+  } hit_read_t;
+
   class trg_commit;
     int id;
     longint apply_edge;
     image_t img;
     bit branch;
+  endclass
+
+  // One pattern of impulses for the hit registers. Each stimulated channel's
+  // offset is the vote edge at which its first pair over the threshold
+  // counts, relative to the edge at which the vote rises, and over holds its
+  // pairs over the threshold from the impulse pair on.
+  class trg_hit_case;
+    image_t img;
+    int vote_k;
+    int window;
+    int mask;
+    int ptc;
+    bit trig_en;
+    bit stimulated[CHANNELS];
+    int offset[CHANNELS];
+    int crossing[CHANNELS];
+    int latency[CHANNELS];
+    bit over[CHANNELS][112];
+    int voters;
+    int trigger_channel;
+    int rises;
+    int last_rise;
   endclass
 
   // Channel path, coincidence, ring and readout of the core, stepped once per
@@ -211,6 +248,14 @@ package inari_trg_bench_pkg;
     int lost_hits;
     int events;
 
+    // Last accepted hit, with the count of the edge at which its vote rose
+    // and the channels that voted at that edge
+    bit [31:0] hit_time;
+    bit [3:0] hit_channels;
+    bit [3:0] voters_prev;
+    bit [31:0] log_time[256];
+    bit [3:0] log_channels[256];
+
     // results
     longint first_transfer;
     int readout_cycles;
@@ -225,7 +270,10 @@ package inari_trg_bench_pkg;
     bit [31:0] status_hist[512];
     bit [31:0] lost_hist[512];
     bit [31:0] events_hist[512];
+    bit [31:0] hit_time_hist[512];
+    bit [31:0] hit_channels_hist[512];
     status_read_t status_reads[$];
+    hit_read_t hit_reads[$];
 
     function new(string name, int sections);
       image_t img;
@@ -250,6 +298,8 @@ package inari_trg_bench_pkg;
         status_hist[i] = 0;
         lost_hist[i] = 0;
         events_hist[i] = 0;
+        hit_time_hist[i] = 0;
+        hit_channels_hist[i] = 0;
       end
     endfunction
 
@@ -345,6 +395,11 @@ package inari_trg_bench_pkg;
       valid_prev = 0;
       lost_hits = 0;
       events = 0;
+      hit_time = 0;
+      hit_channels = 0;
+      voters_prev = 0;
+      log_time[0] = 0;
+      log_channels[0] = 0;
     endfunction
 
     function void push_commit(trg_commit cm);
@@ -544,9 +599,12 @@ package inari_trg_bench_pkg;
       int count;
       bit vote;
       bit hit;
+      bit [3:0] voters;
+      bit [3:0] voters_hit;
       bit accept;
       bit expect_trig;
 
+      check_hit_reads(t);
       last_step = t;
       if (rst) begin
         image_t safe;
@@ -603,6 +661,7 @@ package inari_trg_bench_pkg;
       for (int c = 0; c < CHANNELS; c++)
         delayed[c][t & 63] = tl_out[c][(t - 2 - delay[c]) & 127];
       count = 0;
+      voters = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         if (mask[c]) begin
           bit stretched;
@@ -611,10 +670,13 @@ package inari_trg_bench_pkg;
             if (delayed[c][(t - w) & 63])
               stretched = 1;
           count += int'(stretched);
+          voters[c] = stretched;
         end
       end
       vote = count >= vote_k;
       hit = vote_prev && !vote_prev2;
+      voters_hit = voters_prev;
+      voters_prev = voters;
       if (trace && hit)
         $display("trace %s: hit at cycle %0d, trigger %0s, ring state %0d, ring start %0d, post-trigger count %0d",
                  name, t, trig_en ? "on" : "off", ring_state, ring_start, ptc);
@@ -628,6 +690,10 @@ package inari_trg_bench_pkg;
           accept = 1;
           hits_accepted++;
           events = (events + 1) & 16'hFFFF;
+          hit_time = 32'(t - core_start);
+          hit_channels = voters_hit;
+          log_time[events & 255] = hit_time;
+          log_channels[events & 255] = hit_channels;
           ring_state = RING_POST;
           post_end = t + ptc;
         end else begin
@@ -651,6 +717,46 @@ package inari_trg_bench_pkg;
       status_hist[t & 511] = in_reset ? 0 : status_word();
       lost_hist[t & 511] = lost_hits;
       events_hist[t & 511] = events;
+      hit_time_hist[t & 511] = hit_time;
+      hit_channels_hist[t & 511] = {28'd0, hit_channels};
+    endfunction
+
+    function bit [31:0] status_seen(int addr, longint e);
+      case (addr)
+        ADDR_STATUS: return status_hist[e & 511];
+        ADDR_LOST_HITS: return lost_hist[e & 511];
+        ADDR_EVENTS: return events_hist[e & 511];
+        ADDR_HIT_TIME: return hit_time_hist[e & 511];
+        default: return hit_channels_hist[e & 511];
+      endcase
+    endfunction
+
+    function void add_hit_read(bit [31:0] events_value, bit [31:0] time_value, bit [31:0] channels_value,
+                               longint last_edge);
+      hit_read_t hr;
+      hr.events = events_value;
+      hr.hit_time = time_value;
+      hr.hit_channels = channels_value;
+      hr.last_edge = last_edge;
+      hit_reads.push_back(hr);
+    endfunction
+
+    // Checked at the start of the edge after the last read, against the hit
+    // that EVENTS counted last, before any later reset clears the log
+    function void check_hit_reads(longint t);
+      while (hit_reads.size() > 0 && hit_reads[0].last_edge < t) begin
+        hit_read_t hr;
+        int back;
+        hr = hit_reads.pop_front();
+        back = int'((events - hr.events) & 16'hFFFF);
+        if (in_reset || hr.events > 16'hFFFF || back >= 256) begin
+          fail(t, $sformatf("EVENTS read %0d, the core has counted %0d hits since its reset", hr.events, events));
+        end else if (hr.hit_time != log_time[hr.events & 255] ||
+                     hr.hit_channels != {28'd0, log_channels[hr.events & 255]}) begin
+          fail(t, $sformatf("hit %0d read as HIT_TIME %h HIT_CHANNELS %h, expected %h %h", hr.events, hr.hit_time,
+                            hr.hit_channels, log_time[hr.events & 255], log_channels[hr.events & 255]));
+        end
+      end
     endfunction
 
     function void add_status_read(int addr, bit [31:0] value, longint first_edge, longint last_edge);
@@ -675,22 +781,12 @@ package inari_trg_bench_pkg;
         if (lo < sr.last_edge - 500)
           lo = sr.last_edge - 500;
         for (longint e = lo; e <= sr.last_edge; e++) begin
-          if (sr.addr == ADDR_STATUS)
-            seen = status_hist[e & 511];
-          else if (sr.addr == ADDR_LOST_HITS)
-            seen = lost_hist[e & 511];
-          else
-            seen = events_hist[e & 511];
+          seen = status_seen(sr.addr, e);
           if (seen == sr.value)
             found = 1;
         end
         if (!found) begin
-          if (sr.addr == ADDR_STATUS)
-            seen = status_hist[sr.last_edge & 511];
-          else if (sr.addr == ADDR_LOST_HITS)
-            seen = lost_hist[sr.last_edge & 511];
-          else
-            seen = events_hist[sr.last_edge & 511];
+          seen = status_seen(sr.addr, sr.last_edge);
           fail(t, $sformatf("status register %0h read %h, core held %h at cycle %0d (window from cycle %0d)",
                             sr.addr, sr.value, seen, sr.last_edge, sr.first_edge));
         end

@@ -463,6 +463,12 @@ module inari_trg_tb;
       models[i].add_status_read(addr, value, first_edge, last_edge);
   endfunction
 
+  function automatic void push_hit_read(bit [31:0] events_value, bit [31:0] time_value, bit [31:0] channels_value,
+                                        longint last_edge);
+    foreach (models[i])
+      models[i].add_hit_read(events_value, time_value, channels_value, last_edge);
+  endfunction
+
   always @(negedge clk_core) begin
     longint t;
     int slot;
@@ -535,6 +541,8 @@ module inari_trg_tb;
   bit cfg_checks_on = 0;
   bit pre_reset_traffic = 0;
   int commit_count = 0;
+  longint last_transfer_ps = -1;
+  int last_access_cycles = 0;
   longint last_commit_edges[2];
   longint cut_at_ps = -1;
 
@@ -562,6 +570,8 @@ module inari_trg_tb;
   function automatic bit [31:0] expected_read(int addr);
     if (addr == ADDR_ID)
       return {24'h545247, 8'(sections)};
+    if (addr == ADDR_REVISION)
+      return REVISION;
     if (is_shadow_addr(addr, sections))
       return shadow[addr] & field_mask(addr);
     return 0;
@@ -620,6 +630,8 @@ module inari_trg_tb;
     end
     t_transfer = now_ps();
     k_transfer = cfg_index(t_transfer);
+    last_transfer_ps = t_transfer;
+    last_access_cycles = int'(k_transfer - k_start);
     rdata = rdata_seen;
     done = 1;
     if (trace)
@@ -674,11 +686,38 @@ module inari_trg_tb;
       bench_error($sformatf("read of %h cut off", addr));
   endtask
 
+  int hit_reads = 0;
+  int hit_reads_after_hit = 0;
+
+  // Each status read is a snapshot of its own. HIT_TIME and HIT_CHANNELS
+  // read between two equal EVENTS reads belong to the hit that EVENTS
+  // counted last, as long as no core reset came between.
+  task automatic read_hit(output bit [31:0] events_value, output bit [31:0] time_value,
+                          output bit [31:0] channels_value, output bit coherent);
+    bit [31:0] again;
+    int resets_before;
+    resets_before = core_resets;
+    read_reg(ADDR_EVENTS, events_value);
+    read_reg(ADDR_HIT_TIME, time_value);
+    read_reg(ADDR_HIT_CHANNELS, channels_value);
+    read_reg(ADDR_EVENTS, again);
+    coherent = again == events_value && core_resets == resets_before && !core_in_reset();
+    if (coherent && cfg_checks_on) begin
+      push_hit_read(events_value, time_value, channels_value, last_core_before(now_ps()));
+      hit_reads++;
+      if (events_value != 0)
+        hit_reads_after_hit++;
+    end
+  endtask
+
   task automatic read_status();
     bit [31:0] value;
+    bit [31:0] time_value;
+    bit [31:0] channels_value;
+    bit coherent;
     read_reg(ADDR_STATUS, value);
     read_reg(ADDR_LOST_HITS, value);
-    read_reg(ADDR_EVENTS, value);
+    read_hit(value, time_value, channels_value, coherent);
   endtask
 
   // Writes the registers where the shadow differs from img
@@ -911,6 +950,8 @@ module inari_trg_tb;
              commit_count, models[0].hits_accepted, models[0].hits_refused, models[0].events_read);
     $display("note %s: %0d events frozen on the first pair of a word, %0d on the second", test_name,
              models[0].freeze_even, models[0].freeze_odd);
+    $display("note %s: %0d reads of the hit registers checked, %0d of them after an accepted hit", test_name,
+             hit_reads, hit_reads_after_hit);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1025,6 +1066,7 @@ module inari_trg_tb;
       "pole_tone": run_pole_tone();
       "registers": run_registers();
       "warmup": run_warmup();
+      "hit_time": run_hit_time();
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
         $finish;

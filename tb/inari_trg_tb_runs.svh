@@ -95,6 +95,7 @@
           worst = latency;
       end
       wait_core(40);
+      read_status();
     end
     $display("FIGURE trigger_latency %0d", worst);
     if (worst > 48)
@@ -1652,6 +1653,83 @@
 
   // Register map
 
+  int id_cycles;
+  int ro_write_cycles;
+  int revision_reads;
+  // away from both clk_cfg edges, at which the bench's monitor samples
+  real revision_cut_ns[3] = '{2.0, 12.0, 31.0};
+
+  // REVISION is served at once like ID, so unless a clk_cfg reset has just
+  // ended it may take no more clk_cfg cycles than the ID read of this run
+  task automatic check_revision(string where, input bit start_now = 0, input bit timed = 1);
+    bit [31:0] value;
+    bit done;
+    cfg_access(0, ADDR_REVISION, 0, value, done, start_now);
+    revision_reads++;
+    if (!done)
+      bench_error($sformatf("%s: read of REVISION cut off", where));
+    else if (value != REVISION)
+      bench_error($sformatf("%s: REVISION %h, expected %h", where, value, REVISION));
+    else if (timed && last_access_cycles > id_cycles)
+      bench_error($sformatf("%s: REVISION took %0d clk_cfg cycles, ID %0d", where, last_access_cycles, id_cycles));
+  endtask
+
+  // A clk_cfg reset cuts a status read at the given core cycle, and REVISION
+  // is read in the first cycle after the reset
+  task automatic revision_after_cut(int cut);
+    bit [31:0] value;
+    bit done;
+    longint k_start;
+    longint t_reset;
+    wait_commit_phase(k_start);
+    t_reset = core_edge_ps(first_core_after(cfg_edge_ps(k_start)) + cut) + core_period_ps / 2;
+    fork
+      cfg_access(0, ADDR_STATUS, 0, value, done, 0, k_start);
+      begin
+        #(real'(t_reset - now_ps()) / 1000.0);
+        rst_cfg_n = 0;
+        #160.0;
+        rst_cfg_n = 1;
+      end
+    join
+    check_revision($sformatf("status read cut at core cycle %0d", cut), 1, 0);
+  endtask
+
+  // A clk_cfg reset asserted in the acknowledge cycle of a REVISION read:
+  // no transfer, cfg_ack low at once, and REVISION read again in the first
+  // cycle after the reset
+  task automatic revision_reset_at_ack(real after_ns);
+    bit [31:0] value;
+    bit done;
+    bit acked;
+    fork
+      cfg_access(0, ADDR_REVISION, 0, value, done);
+      begin
+        // the acknowledge of this request, seen just after the edge that raised it
+        forever begin
+          @(posedge clk_cfg);
+          #0.5;
+          if (cfg_req === 1'b1 && cfg_ack === 1'b1)
+            break;
+        end
+        acked = 1;
+        #(after_ns - 0.5);
+        rst_cfg_n = 0;
+        #1.0;
+        if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0)
+          bench_error($sformatf("cfg_ack %b cfg_rdata %h with rst_cfg_n low in a REVISION acknowledge",
+                                cfg_ack, cfg_rdata));
+        #159.0;
+        rst_cfg_n = 1;
+      end
+    join
+    if (!acked)
+      bench_error("testbench: no acknowledge of REVISION to cut");
+    if (done)
+      bench_error($sformatf("REVISION read completed although rst_cfg_n fell %0.1f ns into its acknowledge", after_ns));
+    check_revision($sformatf("first cycle after a reset %0.1f ns into a REVISION acknowledge", after_ns), 1, 0);
+  endtask
+
   task automatic run_registers();
     image_t img;
     bit [31:0] value;
@@ -1663,8 +1741,12 @@
     start_run();
     set_sources(SRC_ZERO);
     ready_mode = READY_HIGH;
+    revision_reads = 0;
 
     // reset values
+    read_reg(ADDR_ID, value);
+    id_cycles = last_access_cycles;
+    check_revision("after reset");
     for (int a = 0; a < 'h40; a++)
       read_reg(a, value);
 
@@ -1678,7 +1760,7 @@
     end
 
     // unmapped addresses: acknowledged, writes ignored, reads zero
-    for (int a = 7; a < 'h10; a++)
+    for (int a = ADDR_REVISION + 1; a < 'h10; a++)
       unmapped.push_back(a);
     for (int a = 'h1C; a < 'h20; a++)
       unmapped.push_back(a);
@@ -1692,6 +1774,21 @@
       unmapped.push_back(ADDR_THR + 2 | (1 << bit_index));
       unmapped.push_back(ADDR_COEF + 5 | (1 << bit_index));
       unmapped.push_back(ADDR_STATUS | (1 << bit_index));
+      unmapped.push_back(ADDR_HIT_TIME | (1 << bit_index));
+      unmapped.push_back(ADDR_HIT_CHANNELS | (1 << bit_index));
+    end
+
+    // REVISION aliases. With bit 4 or 5 set the address is THR_1 or a COEF
+    // register, which must return its own value and not REVISION.
+    for (int bit_index = 4; bit_index < 16; bit_index++) begin
+      int alias_addr;
+      alias_addr = ADDR_REVISION | (1 << bit_index);
+      if (is_shadow_addr(alias_addr, sections)) begin
+        write_reg(alias_addr, ~REVISION);
+        read_reg(alias_addr, value);
+      end else begin
+        unmapped.push_back(alias_addr);
+      end
     end
     for (int i = 0; i < 16; i++)
       unmapped.push_back(urange('h40, 'hFFFF));
@@ -1716,15 +1813,39 @@
 
     // writes to read-only registers and COMMIT without bit 0
     write_reg(ADDR_ID, 32'hFFFF_FFFF);
+    ro_write_cycles = last_access_cycles;
     write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
     write_reg(ADDR_LOST_HITS, 32'hFFFF_FFFF);
     write_reg(ADDR_EVENTS, 32'hFFFF_FFFF);
+    write_reg(ADDR_HIT_TIME, 32'hFFFF_FFFF);
+    write_reg(ADDR_HIT_CHANNELS, 32'hFFFF_FFFF);
+    write_reg(ADDR_REVISION, 32'hFFFF_FFFF);
     write_reg(ADDR_COMMIT, 32'hFFFF_FFFE);
-    for (int a = 0; a < 8; a++)
+    check_revision("after a write of FFFFFFFF");
+    write_reg(ADDR_REVISION, 0);
+    check_revision("after a write of 0");
+    for (int a = 0; a < IMAGE_WORDS; a++)
       read_reg(a, value);
+    read_status();
 
     // a clk_cfg reset alone brings back the safe values
     cfg_reset(4);
+    check_revision("first cycle after a clk_cfg reset", 1, 0);
+    for (int a = 0; a < IMAGE_WORDS; a++)
+      read_reg(a, value);
+
+    // REVISION right after a status read and after one cut by a clk_cfg reset
+    cfg_access(0, ADDR_STATUS, 0, value, done, 0, -1, 1);
+    check_revision("back to back after a status read", 1);
+    for (int cut = 2; cut < 16; cut += 4)
+      revision_after_cut(cut);
+    for (int a = 0; a < IMAGE_WORDS; a++)
+      read_reg(a, value);
+
+    // rst_cfg_n early, before and after the falling edge in the acknowledge
+    // cycle of a REVISION read
+    foreach (revision_cut_ns[i])
+      revision_reset_at_ack(revision_cut_ns[i]);
     for (int a = 0; a < IMAGE_WORDS; a++)
       read_reg(a, value);
 
@@ -1732,7 +1853,26 @@
     set_source(3, SRC_DC, MARKER_LEVEL);
     wait_core(100);
     calibrate(3, 1023);
-    core_reset(4);
+    fork
+      core_reset(4);
+      begin
+        wait (rst_core_n === 1'b0);
+        wait (rst_core_n === 1'b1);
+        check_revision("first cycle after a core reset", 1);
+      end
+    join
+    wait_core(20);
+
+    // REVISION while the core is in reset
+    fork
+      core_reset(40);
+      begin
+        wait (rst_core_n === 1'b0);
+        check_revision("core in reset");
+        if (!core_in_reset())
+          bench_error("testbench: REVISION read ended after the core reset");
+      end
+    join
     wait_core(20);
 
     // writes during a commit are held and stay out of its set
@@ -1740,6 +1880,9 @@
     img[ADDR_THR + 3] = THR_OFF;
     write_image(img);
     commit(COMMIT_EXACT, apply);
+    check_revision("commit in flight");
+    if (last_transfer_ps > core_edge_ps(held_until_edge))
+      bench_error("testbench: REVISION read ended after the commit");
     read_reg(ADDR_THR + 2, value);
     read_reg(ADDR_ID, value);
     read_reg(ADDR_COMMIT, value);
@@ -1754,6 +1897,19 @@
     wait_core(100);
     read_status();
 
+    // a write to REVISION while a commit is in flight is acknowledged at
+    // once, like one to ID, and changes nothing
+    commit(COMMIT_EXACT, apply);
+    write_reg(ADDR_REVISION, 32'hFFFF_FFFF);
+    if (last_access_cycles > ro_write_cycles)
+      bench_error($sformatf("write to REVISION during a commit took %0d clk_cfg cycles, one to ID %0d",
+                            last_access_cycles, ro_write_cycles));
+    else if (last_transfer_ps > core_edge_ps(held_until_edge))
+      bench_error("testbench: REVISION write ended after the commit");
+    check_revision("after a write to REVISION during a commit", 0, 0);
+    wait_core(100);
+    read_status();
+
     // COMMIT without bit 0 starts nothing
     write_reg(ADDR_THR + 3, THR_OFF);
     write_reg(ADDR_COMMIT, 0);
@@ -1765,4 +1921,600 @@
     wait_core(100);
     read_status();
     read_reg(ADDR_COMMIT, value);
+    note($sformatf("registers: %0d REVISION reads, ID read in %0d clk_cfg cycles", revision_reads, id_cycles));
+  endtask
+
+  // Hit time and channels
+
+  bit [31:0] expect_events;
+  bit [31:0] expect_lost;
+  bit [31:0] expect_time;
+  bit [31:0] expect_channels;
+  int state_reads[4];
+  int race_new;
+  int race_old;
+
+  function automatic bit [31:0] count_at(longint t);
+    return 32'(t - core_ring_start + 1);
+  endfunction
+
+  function automatic void clear_expected();
+    expect_events = 0;
+    expect_lost = 0;
+    expect_time = 0;
+    expect_channels = 0;
+  endfunction
+
+  // Pairs over thr for one impulse of 2,047 from rest. Fails when a sum comes
+  // within margin of thr, since a rounding residue left in a section by an
+  // earlier impulse could then move the crossing.
+  function automatic bit channel_over(trg_hit_case cs, input int c, input longint thr, input longint margin);
+    trg_channel_probe probe;
+    int a1_values[MAX_SECTIONS];
+    int a2_values[MAX_SECTIONS];
+    longint sum_even;
+    longint sum_odd;
+    probe = new(sections);
+    for (int s = 0; s < MAX_SECTIONS; s++) begin
+      a1_values[s] = s < sections ? int'($signed(cs.img[ADDR_COEF + 4 * c + s][7:0])) : 0;
+      a2_values[s] = s < sections ? int'($signed(cs.img[ADDR_COEF + 4 * c + s][15:8])) : 0;
+    end
+    probe.set_coefficients(c, a1_values, a2_values);
+    cs.crossing[c] = -1;
+    for (int p = 0; p < 120; p++) begin
+      probe.push(c, p == 0 ? 24'h0007FF : 24'h0, sum_even, sum_odd);
+      if (p >= 8) begin
+        if ((sum_even > thr - margin && sum_even < thr + margin) || (sum_odd > thr - margin && sum_odd < thr + margin))
+          return 0;
+        cs.over[c][p - 8] = sum_even > thr || sum_odd > thr;
+        if (cs.over[c][p - 8] && cs.crossing[c] < 0)
+          cs.crossing[c] = p - 8;
+      end
+    end
+    if (sum_even > thr / 8 || sum_odd > thr / 8)
+      return 0;
+    return cs.crossing[c] >= 0;
+  endfunction
+
+  // Vote rises of the pattern by the coincidence rule, in edges from the planned rise
+  function automatic void case_votes(trg_hit_case cs, output int first_rise, output int voters);
+    bit vote;
+    bit vote_before;
+    int count;
+    int now_voters;
+    int q;
+    bit stretched;
+    first_rise = -1000;
+    voters = 0;
+    cs.rises = 0;
+    cs.last_rise = -1000;
+    vote_before = 0;
+    for (int e = -200; e <= 200; e++) begin
+      count = 0;
+      now_voters = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!cs.mask[c] || !cs.stimulated[c])
+          continue;
+        stretched = 0;
+        for (int w = 0; w < cs.window; w++) begin
+          q = e - w - cs.offset[c] + cs.crossing[c];
+          if (q >= 0 && q < 112 && cs.over[c][q])
+            stretched = 1;
+        end
+        if (stretched) begin
+          count++;
+          now_voters |= 1 << c;
+        end
+      end
+      vote = count >= cs.vote_k;
+      if (vote && !vote_before) begin
+        cs.rises++;
+        cs.last_rise = e;
+        if (first_rise == -1000) begin
+          first_rise = e;
+          voters = now_voters;
+        end
+      end
+      vote_before = vote;
+    end
+  endfunction
+
+  // A random vote, window, mask and channel set. The first vote_k - 1 voters
+  // count up to window - 1 cycles before the rise and the rest at the rise.
+  // Other channels are quiet, stimulated but masked off, or masked and one
+  // to three cycles late, so they are missing from HIT_CHANNELS.
+  function automatic bit make_hit_case(trg_hit_case cs, input int ptc, input bit trig_en);
+    int perm[CHANNELS];
+    int n_in;
+    int role;
+    int c;
+    int swap;
+    int first_rise;
+    int voters;
+
+    cs.img = shadow;
+    cs.vote_k = urange(1, CHANNELS);
+    cs.window = urange(1, 16);
+    cs.ptc = ptc;
+    cs.trig_en = trig_en;
+    for (int i = 0; i < CHANNELS; i++)
+      perm[i] = i;
+    for (int i = CHANNELS - 1; i > 0; i--) begin
+      int j;
+      j = urand(i + 1);
+      swap = perm[i];
+      perm[i] = perm[j];
+      perm[j] = swap;
+    end
+    n_in = cs.vote_k + urand(2);
+    if (n_in > CHANNELS)
+      n_in = CHANNELS;
+    cs.mask = 0;
+    cs.voters = 0;
+    for (int j = 0; j < CHANNELS; j++) begin
+      c = perm[j];
+      cs.stimulated[c] = 1;
+      cs.offset[c] = 0;
+      if (j < n_in) begin
+        cs.mask |= 1 << c;
+        cs.voters |= 1 << c;
+        if (j < cs.vote_k - 1)
+          cs.offset[c] = -urand(cs.window);
+      end else begin
+        role = urand(3);
+        if (role == 0) begin
+          cs.stimulated[c] = 0;
+          if (urand(2))
+            cs.mask |= 1 << c;
+        end else if (role == 1) begin
+          cs.offset[c] = urange(-(cs.window - 1), 2);
+        end else begin
+          cs.mask |= 1 << c;
+          cs.offset[c] = urange(1, 3);
+        end
+      end
+    end
+    cs.trigger_channel = perm[n_in - 1];
+    if (!case_channels(cs))
+      return 0;
+    case_votes(cs, first_rise, voters);
+    return first_rise == 0 && voters == cs.voters;
+  endfunction
+
+  // Coefficients, alignment, delay and a threshold for each stimulated channel
+  function automatic bit case_channels(trg_hit_case cs);
+    longint peak;
+    longint thr;
+    int crossing;
+    bit found;
+    for (int c = 0; c < CHANNELS; c++) begin
+      random_coefficients(cs.img, c, 20);
+      cs.img[ADDR_ALIGN + c] = urange(0, 3);
+      cs.img[ADDR_DELAY + c] = urange(0, 31);
+      cs.img[ADDR_THR + c] = THR_OFF;
+      if (cs.stimulated[c]) begin
+        found = 0;
+        peak = impulse_peak(cs.img, c, 2047, crossing);
+        for (int attempt = 0; attempt < 20 && !found; attempt++) begin
+          thr = peak * urange(55, 97) / 100;
+          found = channel_over(cs, c, thr, 600);
+        end
+        if (!found)
+          return 0;
+        cs.img[ADDR_THR + c] = thr;
+        cs.latency[c] = hit_latency(cs.crossing[c], int'(cs.img[ADDR_ALIGN + c][1:0]),
+                                    int'(cs.img[ADDR_DELAY + c][4:0]));
+      end
+    end
+    cs.img[ADDR_CONTROL] = control_word(cs.trig_en, cs.mask, cs.vote_k, cs.window);
+    cs.img[ADDR_POSTTRIG] = cs.ptc;
+    return 1;
+  endfunction
+
+  function automatic trg_hit_case new_hit_case(int ptc, bit trig_en);
+    trg_hit_case cs;
+    cs = new;
+    for (int attempt = 0; attempt < 50; attempt++)
+      if (make_hit_case(cs, ptc, trig_en))
+        return cs;
+    bench_error("testbench: no hit pattern found");
+    return cs;
+  endfunction
+
+  // Impulses whose vote rises at vote_edge
+  function automatic void play_hit_case(trg_hit_case cs, longint vote_edge);
+    for (int c = 0; c < CHANNELS; c++)
+      if (cs.stimulated[c])
+        schedule_impulse(vote_edge + cs.offset[c] - cs.latency[c] + 1, c, 2047, 0);
+  endfunction
+
+  // The triggering pair of channel c, captured at edge t0, makes the vote
+  // rise at t0 + 23 + 3*SECTIONS + ALIGN_c + DELAY_c, and HIT_TIME holds the
+  // count of that edge
+  function automatic bit [31:0] case_hit_time(trg_hit_case cs, longint vote_edge);
+    int c;
+    longint t0;
+    c = cs.trigger_channel;
+    t0 = vote_edge + cs.offset[c] - cs.latency[c] + 1 + cs.crossing[c];
+    return count_at(t0) + 23 + 3 * sections + int'(cs.img[ADDR_ALIGN + c][1:0]) + int'(cs.img[ADDR_DELAY + c][4:0]);
+  endfunction
+
+  task automatic check_hit(string where);
+    bit [31:0] events_value;
+    bit [31:0] time_value;
+    bit [31:0] channels_value;
+    bit [31:0] lost;
+    bit coherent;
+    coherent = 0;
+    for (int attempt = 0; attempt < 2 && !coherent; attempt++)
+      read_hit(events_value, time_value, channels_value, coherent);
+    if (!coherent)
+      bench_error($sformatf("%s: EVENTS changed during both reads of the hit registers", where));
+    else if (events_value != expect_events || time_value != expect_time || channels_value != expect_channels)
+      bench_error($sformatf("%s: EVENTS %0d HIT_TIME %h HIT_CHANNELS %h, expected %0d %h %h", where, events_value,
+                            time_value, channels_value, expect_events, expect_time, expect_channels));
+    read_reg(ADDR_LOST_HITS, lost);
+    if (lost != expect_lost)
+      bench_error($sformatf("%s: LOST_HITS %0d, expected %0d", where, lost, expect_lost));
+  endtask
+
+  task automatic check_state(string where, int state, bit trig_en);
+    bit [31:0] value;
+    read_reg(ADDR_STATUS, value);
+    if (value != (state | (int'(trig_en) << 2)))
+      bench_error($sformatf("%s: STATUS %h, expected %h", where, value, state | (int'(trig_en) << 2)));
+    else
+      state_reads[state]++;
+  endtask
+
+  // A clk_cfg reset alone keeps the hit registers. Cut is -1 for a read in
+  // the first cycle after the reset, else the core cycle of the read at
+  // which the reset cuts it.
+  task automatic hit_cfg_reset(int cut);
+    bit [31:0] value;
+    bit done;
+    longint k_start;
+    longint t_reset;
+    if (cut < 0) begin
+      @(posedge clk_cfg);
+      #20.0;
+      rst_cfg_n = 0;
+      #160.0;
+      rst_cfg_n = 1;
+      cfg_access(0, ADDR_HIT_TIME, 0, value, done, 1);
+    end else begin
+      wait_commit_phase(k_start);
+      t_reset = core_edge_ps(first_core_after(cfg_edge_ps(k_start)) + cut) + core_period_ps / 2;
+      fork
+        cfg_access(0, ADDR_HIT_TIME, 0, value, done, 0, k_start);
+        begin
+          #(real'(t_reset - now_ps()) / 1000.0);
+          rst_cfg_n = 0;
+          #160.0;
+          rst_cfg_n = 1;
+        end
+      join
+    end
+    if (done && value != expect_time)
+      bench_error($sformatf("HIT_TIME %h after a clk_cfg reset, expected %h", value, expect_time));
+    check_hit($sformatf("after a clk_cfg reset (cut %0d)", cut));
+  endtask
+
+  // Accepted hits with a new pattern after every re-arm, until one whose
+  // vote rises at count target. Race mode issues a status read at clk_cfg
+  // edge k_start and moves the hit through the cycles of its snapshot.
+  task automatic hit_ramp(input bit race, input bit [31:0] target);
+    trg_hit_case cs;
+    trg_hit_case next;
+    longint final_edge;
+    longint ring_start;
+    longint ready_at;
+    longint vote_edge;
+    longint t_trig;
+    longint k_start;
+    longint first;
+    longint apply;
+    int index;
+    int done_target;
+    int addr;
+    bit last;
+    bit done;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] old_events;
+    bit [31:0] old_time;
+    bit [31:0] old_channels;
+
+    final_edge = core_ring_start + longint'(target) - 1;
+    cs = new_hit_case(race ? 1023 : urange(0, 250), 1);
+    commit_image(cs.img);
+    ring_start = core_ring_start;
+    index = 0;
+    last = 0;
+    while (!last && bench_errors == 0) begin
+      last = final_edge - cyc <= 9500;
+      ready_at = ring_start + 1023 - cs.ptc;
+
+      // refused hit in fill
+      if (!race && !last && cyc + 700 < ready_at) begin
+        check_state("fill", RING_FILL, 1);
+        check_hit("fill");
+        vote_edge = cyc + 200;
+        if (vote_edge + cs.last_rise + 2 < ready_at) begin
+          play_hit_case(cs, vote_edge);
+          wait_until(vote_edge + cs.last_rise + 20);
+          expect_lost += cs.rises;
+          check_hit("refused in fill");
+        end
+      end
+      wait_until(ready_at + 2);
+      if (!last)
+        check_state("ready", RING_READY, 1);
+
+      // accepted hit
+      addr = -1;
+      if (last) begin
+        vote_edge = final_edge;
+        if (vote_edge < ready_at + 1 || vote_edge - 150 < cyc)
+          bench_error($sformatf("testbench: hit for count %h planned at cycle %0d, ready at %0d", target, vote_edge,
+                                ready_at));
+        wait_until(vote_edge - 150);
+        play_hit_case(cs, vote_edge);
+      end else if (race) begin
+        k_start = cfg_index(now_ps()) + 30;
+        while (!cfg_edges_clear(k_start, 24))
+          k_start++;
+        first = first_core_after(cfg_edge_ps(k_start + 1));
+        vote_edge = first + 1 + index;
+        play_hit_case(cs, vote_edge);
+        addr = index % 3 == 0 ? ADDR_HIT_TIME : index % 3 == 1 ? ADDR_EVENTS : ADDR_HIT_CHANNELS;
+        old_events = expect_events;
+        old_time = expect_time;
+        old_channels = expect_channels;
+        cfg_access(0, addr, 0, value, done, 0, k_start);
+      end else begin
+        vote_edge = cyc + 200;
+        play_hit_case(cs, vote_edge);
+      end
+      wait_trig(vote_edge, 300, t_trig);
+      if (t_trig != vote_edge + 1)
+        bench_error($sformatf("vote planned to rise at cycle %0d, trig_out after cycle %0d", vote_edge, t_trig));
+      done_target = live_events_done + 1;
+      expect_events = (expect_events + 1) & 16'hFFFF;
+      expect_lost += cs.rises - 1;
+      expect_time = case_hit_time(cs, vote_edge);
+      expect_channels = cs.voters;
+      if (expect_time != count_at(vote_edge))
+        bench_error("testbench: offset formula and planned vote edge disagree");
+      if (trace)
+        $display("trace hit %0d: vote %0d of %b, window %0d, voters %b, trigger channel %0d, HIT_TIME %h",
+                 expect_events, cs.vote_k, cs.mask[3:0], cs.window, cs.voters[3:0], cs.trigger_channel, expect_time);
+
+      // The snapshot is taken at one edge, so the read shows the hit or the one before
+      if (addr >= 0) begin
+        old_value = addr == ADDR_HIT_TIME ? old_time : addr == ADDR_EVENTS ? old_events : old_channels;
+        new_value = addr == ADDR_HIT_TIME ? expect_time : addr == ADDR_EVENTS ? expect_events : expect_channels;
+        if (!done || (value != old_value && value != new_value))
+          bench_error($sformatf("read of %h racing the hit at cycle %0d gave %h, expected %h or %h", addr, t_trig,
+                                value, old_value, new_value));
+        else if (old_value != new_value && value == new_value)
+          race_new++;
+        else if (old_value != new_value)
+          race_old++;
+        if (trace)
+          $display("trace race %0d: trig_out after cycle %0d, snapshot window from %0d, read %h (old %h new %h)",
+                   index, t_trig, first, value, old_value, new_value);
+      end
+      if (last) begin
+        check_hit($sformatf("count %h", target));
+        break;
+      end
+
+      // post-trigger and readout
+      if (!race && cs.ptc >= 650) begin
+        check_state("post-trigger", RING_POST, 1);
+        check_hit("post-trigger");
+      end
+      wait (rd_valid === 1'b1);
+      check_state("readout", RING_READOUT, 1);
+      check_hit("readout");
+      if (index == 0 && !race) begin
+        for (int bit_index = 6; bit_index < 16; bit_index++) begin
+          read_reg(ADDR_HIT_TIME | (1 << bit_index), value);
+          read_reg(ADDR_HIT_CHANNELS | (1 << bit_index), value);
+        end
+        for (int a = ADDR_HIT_CHANNELS + 1; a < ADDR_ALIGN; a++)
+          read_reg(a, value);
+        write_reg(ADDR_HIT_TIME, 32'hFFFF_FFFF);
+        write_reg(ADDR_HIT_CHANNELS, 32'hFFFF_FFFF);
+        check_hit("after writes to HIT_TIME and HIT_CHANNELS");
+      end
+      if (index == 1)
+        hit_cfg_reset(-1);
+      if (!race && index >= 2 && index <= 5)
+        hit_cfg_reset(10 * (index - 2) + 2);
+
+      // refused in readout, then the next pattern
+      vote_edge = cyc + 150;
+      play_hit_case(cs, vote_edge);
+      wait_until(vote_edge + cs.last_rise + 20);
+      expect_lost += cs.rises;
+      check_hit("refused in readout");
+      next = new_hit_case(race ? 1023 : index % 2 == 0 ? urange(650, 1023) : urange(0, 250), 1);
+      write_image(next.img);
+      commit(COMMIT_EXACT, apply);
+      read_reg(ADDR_HIT_CHANNELS, value);
+      commit_settle();
+      wait_events(done_target, 8000);
+      ring_start = live_last_done + 1;
+      cs = next;
+      index++;
+    end
+    note($sformatf("hit_time: %0d accepted hits up to count %h, %0d race reads saw the new hit and %0d the old",
+                   index + 1, target, race_new, race_old));
+  endtask
+
+  // A commit that widens WINDOW must act from the coincidence load, not from
+  // the staging load about 3*SECTIONS + 21 cycles before it. Two channels
+  // that coincide only in the wide window are played with their vote edge
+  // between the two loads, where they must make no hit, and again after.
+  task automatic window_switch();
+    trg_hit_case cs;
+    image_t narrow;
+    int a;
+    int b;
+    int wide;
+    int first_rise;
+    int voters;
+    bit found;
+    longint k_start;
+    longint apply_pred;
+    longint apply;
+    longint vote_edge;
+    longint t_trig;
+
+    found = 0;
+    for (int attempt = 0; attempt < 50 && !found; attempt++) begin
+      cs = new;
+      cs.img = shadow;
+      cs.vote_k = 2;
+      cs.window = urange(1, 4);
+      wide = cs.window + urange(4, 12);
+      cs.ptc = 1023;
+      cs.trig_en = 1;
+      a = urand(CHANNELS);
+      b = (a + urange(1, CHANNELS - 1)) % CHANNELS;
+      cs.mask = (1 << a) | (1 << b);
+      cs.voters = cs.mask;
+      cs.trigger_channel = b;
+      for (int c = 0; c < CHANNELS; c++) begin
+        cs.stimulated[c] = c == a || c == b;
+        cs.offset[c] = 0;
+      end
+      cs.offset[a] = -urange(cs.window, wide - 1);
+      if (!case_channels(cs))
+        continue;
+      case_votes(cs, first_rise, voters);
+      if (first_rise != -1000)
+        continue;
+      narrow = cs.img;
+      cs.window = wide;
+      cs.img[ADDR_CONTROL] = control_word(1, cs.mask, 2, wide);
+      case_votes(cs, first_rise, voters);
+      found = first_rise == 0 && voters == cs.voters;
+    end
+    if (!found) begin
+      bench_error("testbench: no pair found for the window switch");
+      return;
+    end
+
+    commit_image(narrow);
+    wait_core(50);
+    write_image(cs.img);
+    k_start = cfg_index(now_ps()) + 30;
+    while (!cfg_edges_clear(k_start, 24))
+      k_start++;
+    apply_pred = first_core_after(cfg_edge_ps(k_start + commit_ack_cycles)) + apply_offset;
+    vote_edge = apply_pred + 8;
+    play_hit_case(cs, vote_edge);
+    commit(COMMIT_EXACT, apply, k_start);
+    commit_settle();
+    wait_until(vote_edge + 60);
+    if (last_trig >= vote_edge - 20)
+      bench_error($sformatf("trig_out after cycle %0d: WINDOW %0d acted before the coincidence loaded it", last_trig,
+                            wide));
+    note($sformatf("window switch: vote edge %0d cycles after the apply edge, window %0d to %0d", vote_edge - apply,
+                   int'(narrow[ADDR_CONTROL][19:16]) + 1, wide));
+
+    vote_edge = cyc + 200;
+    play_hit_case(cs, vote_edge);
+    wait_trig(vote_edge, 300, t_trig);
+    if (t_trig != vote_edge + 1)
+      bench_error($sformatf("widened window: vote planned to rise at cycle %0d, trig_out after cycle %0d", vote_edge,
+                            t_trig));
+    expect_events = (expect_events + 1) & 16'hFFFF;
+    expect_lost += cs.rises - 1;
+    expect_time = case_hit_time(cs, vote_edge);
+    expect_channels = cs.voters;
+    check_hit("widened window");
+  endtask
+
+  task automatic run_hit_time();
+    trg_hit_case cs;
+    bit [31:0] value;
+    bit done;
+    longint vote_edge;
+
+    start_run();
+    set_sources(SRC_ZERO);
+    ready_mode = READY_HIGH;
+    clear_expected();
+    check_hit("after start");
+
+    // marker hit on channel 3 alone
+    set_source(3, SRC_DC, MARKER_LEVEL);
+    wait_core(100);
+    calibrate(3, 1023);
+    expect_events = 1;
+    expect_time = count_at(last_trig - 1);
+    expect_channels = 4'b1000;
+    check_hit("marker");
+    marker_off(3);
+    wait_events(1, 8000);
+
+    // core reset alone, with a read held in it
+    fork
+      core_reset(40);
+      begin
+        wait (rst_core_n === 1'b0);
+        read_reg(ADDR_HIT_TIME, value);
+        if (value != 0)
+          bench_error($sformatf("HIT_TIME %h read across a core reset", value));
+      end
+    join
+    clear_expected();
+    check_hit("after a core reset");
+
+    // hits up to a count of 0xFFFF
+    hit_ramp(0, 32'h0000_FFFF);
+
+    // core reset alone, with a read in the first cycle after it
+    fork
+      core_reset(4);
+      begin
+        wait (rst_core_n === 1'b0);
+        wait (rst_core_n === 1'b1);
+        cfg_access(0, ADDR_HIT_CHANNELS, 0, value, done, 1);
+        if (!done || value != 0)
+          bench_error($sformatf("HIT_CHANNELS %h in the first read after a core reset", value));
+      end
+    join
+    clear_expected();
+    check_hit("after the second core reset");
+
+    // hit with TRIG_EN off
+    cs = new_hit_case(1023, 0);
+    commit_image(cs.img);
+    check_state("ready, trigger off", RING_READY, 0);
+    vote_edge = cyc + 200;
+    play_hit_case(cs, vote_edge);
+    wait_until(vote_edge + cs.last_rise + 20);
+    check_hit("hit with TRIG_EN off");
+
+    // reads racing the hits, up to the carry into bit 16
+    race_new = 0;
+    race_old = 0;
+    hit_ramp(1, 32'h0001_0000);
+    wait (rd_valid === 1'b1);
+    wait_events(live_events_done + 1, 8000);
+    window_switch();
+    if (race_new == 0 || race_old == 0)
+      bench_error($sformatf("race reads: %0d saw the new hit and %0d the old, both must occur", race_new, race_old));
+    for (int s = 0; s < 4; s++)
+      if (state_reads[s] == 0)
+        bench_error($sformatf("no STATUS read in ring state %0d", s));
+    note($sformatf("hit_time: STATUS read %0d times in fill, %0d ready, %0d post-trigger, %0d readout",
+                   state_reads[0], state_reads[1], state_reads[2], state_reads[3]));
+    read_status();
   endtask
