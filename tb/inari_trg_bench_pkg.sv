@@ -26,8 +26,8 @@ package inari_trg_bench_pkg;
 
   typedef bit [31:0] image_t [IMAGE_WORDS];
 
-  // release 1.3: MAJOR 1, MINOR 3
-  localparam bit [31:0] REVISION = 32'h0000_0103;
+  // Expected REVISION value, from +revision=HHHHHHHH (release 1.3 reads 00000103)
+  bit [31:0] revision;
 
   // ring states as STATUS reports them
   localparam int RING_FILL = 0;

@@ -571,7 +571,7 @@ module inari_trg_tb;
     if (addr == ADDR_ID)
       return {24'h545247, 8'(sections)};
     if (addr == ADDR_REVISION)
-      return REVISION;
+      return revision;
     if (is_shadow_addr(addr, sections))
       return shadow[addr] & field_mask(addr);
     return 0;
@@ -1039,6 +1039,12 @@ module inari_trg_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+
+    // No default: each build gives the value that it must read back
+    if (!$value$plusargs("revision=%h", revision)) begin
+      $display("BENCH FAIL %s: no +revision=HHHHHHHH given, the expected REVISION value", test_name);
+      $fatal(1, "no +revision plusarg");
+    end
     trace = $test$plusargs("trace");
     rng = seed * 64'h2545_F491_4F6C_DD1D;
     foreach (test_name[i])

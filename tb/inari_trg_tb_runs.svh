@@ -1668,8 +1668,8 @@
     revision_reads++;
     if (!done)
       bench_error($sformatf("%s: read of REVISION cut off", where));
-    else if (value != REVISION)
-      bench_error($sformatf("%s: REVISION %h, expected %h", where, value, REVISION));
+    else if (value != revision)
+      bench_error($sformatf("%s: REVISION %h, expected %h", where, value, revision));
     else if (timed && last_access_cycles > id_cycles)
       bench_error($sformatf("%s: REVISION took %0d clk_cfg cycles, ID %0d", where, last_access_cycles, id_cycles));
   endtask
@@ -1784,7 +1784,7 @@
       int alias_addr;
       alias_addr = ADDR_REVISION | (1 << bit_index);
       if (is_shadow_addr(alias_addr, sections)) begin
-        write_reg(alias_addr, ~REVISION);
+        write_reg(alias_addr, ~revision);
         read_reg(alias_addr, value);
       end else begin
         unmapped.push_back(alias_addr);

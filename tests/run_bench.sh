@@ -1,22 +1,23 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench in Verilator and runs the named runs (all ten by default)
+# Builds the top-level testbench in Verilator and runs the named runs (every run by default)
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
 threads=${BENCH_THREADS:-2}
 period=${BENCH_PERIOD_NS:-6.667}
+revision=${BENCH_REVISION:-00000103}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload latency readout backpressure commit_sweep resets handshake_resets fill_rearm pole_tone registers warmup)
+  runs=(workload latency readout backpressure commit_sweep resets handshake_resets fill_rearm pole_tone registers warmup hit_time)
 fi
 
 mkdir -p "$build"
 cd "$root"
-verilator --binary --timing -j "$threads" --top-module inari_trg_tb -Mdir "$build/obj" \
+verilator --binary --timing -j "$threads" ${BENCH_VERILATOR_FLAGS:-} --top-module inari_trg_tb -Mdir "$build/obj" \
   -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ZERODLY -Wno-TIMESCALEMOD \
   -DFUNCTIONAL -Itb \
   rtl/*.sv \
@@ -40,7 +41,7 @@ for run in "${runs[@]}"; do
   esac
   log="$build/${run//,/_}.log"
   t0=$(date +%s.%N)
-  "$build/obj/Vinari_trg_tb" "${args[@]}" +period_ns="$period" > "$log" 2>&1
+  "$build/obj/Vinari_trg_tb" "${args[@]}" +period_ns="$period" +revision="$revision" > "$log" 2>&1
   t1=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
