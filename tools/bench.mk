@@ -2,8 +2,9 @@
 
 ROOT         ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BENCH_POPPY  ?= $(ROOT)/build/bench/poppy
-BENCH_RUNS   ?= workload latency readout backpressure commit_sweep resets handshake_resets fill_rearm pole_tone registers warmup
+BENCH_RUNS   ?= workload latency readout backpressure commit_sweep resets handshake_resets fill_rearm pole_tone registers warmup hit_time
 BENCH_PERIOD ?= 6.667
+BENCH_REVISION ?= 00000103
 KIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
@@ -23,7 +24,7 @@ bench-poppy:
 	cd $(ROOT) && failed=0; for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_POPPY)/$$run.log; \
 	  poppy sim -f $(BENCH_POPPY)/files.f --top inari_trg_tb -DFUNCTIONAL -Itb --timescale 1ns/1ps \
-	    +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    +test=$$run +period_ns=$(BENCH_PERIOD) +revision=$(BENCH_REVISION) > $$log 2>&1; \
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "$$run PASS $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else \
