@@ -30,9 +30,12 @@ scan-sim:
 	cd $(dir $(LOG)) && $(SIM_TOOL) $(SIM_OPTIONS) --top scan_tb -f $(FILES) $(PARAMETERS) \
 	  $(ROOT)/tests/scan/scan_tb.sv > $(LOG) 2>&1
 
-# The top-level testbench's latency run on netlists
+# The top-level testbench's latency run on netlists, with the bench of the
+# netlist's release
+BENCH_DIR      ?= $(ROOT)/tb
+BENCH_PLUSARGS ?= +revision=00000103
 latency-sim:
 	@test -s "$(FILES)" || { echo "latency: no file list $(FILES)"; exit 1; }
 	mkdir -p $(dir $(LOG))
-	cd $(dir $(LOG)) && $(SIM_TOOL) $(SIM_OPTIONS) --top inari_trg_tb -I$(ROOT)/tb -f $(FILES) \
-	  $(ROOT)/tb/inari_trg_bench_pkg.sv $(ROOT)/tb/inari_trg_tb.sv +test=latency > $(LOG) 2>&1
+	cd $(dir $(LOG)) && $(SIM_TOOL) $(SIM_OPTIONS) --top inari_trg_tb -I$(BENCH_DIR) -f $(FILES) \
+	  $(BENCH_DIR)/inari_trg_bench_pkg.sv $(BENCH_DIR)/inari_trg_tb.sv +test=latency $(BENCH_PLUSARGS) > $(LOG) 2>&1

@@ -1,6 +1,6 @@
 # Equivalence proofs of mutants that survive the sign-off draw:
 #   make -f tools/mutant_equiv.mk mutant-equiv-tile5
-# The mutant is patched into a copy of rtl/ (tests/mutants/apply_mutant.tcl),
+# The mutant is patched into a copy of release 1.0's RTL (tests/mutants/apply_mutant.tcl),
 # synthesized with hints, and its netlist is proved against the unmutated RTL
 # and against the mutated RTL.
 
@@ -115,6 +115,7 @@ mutant-equiv: $(addprefix mutant-equiv-,$(MUTANTS_EQUIV))
 #   make -f tools/mutant_equiv.mk mutant-bench-top16 MUTANT_RUNS=warmup
 # (mutant-bench-none runs the same on the unmutated RTL)
 MUTANT_RUNS  ?= warmup
+MUTANT_TB    ?= $(ROOT)/build/release_1_0/src/tb
 MUTANT_SIM   ?= $(realpath $(ROOT)/build)/mutants_work/poppy
 KIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -126,11 +127,11 @@ mutant-bench-%:
 	  echo $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
 	  echo -v $(KIT_CELLS)/sg13g2_stdcell.v; \
 	  echo -v $(KIT_CELLS)/sg13g2_udp.v; \
-	  echo tb/inari_trg_bench_pkg.sv; \
-	  echo tb/inari_trg_tb.sv; } > $(MUTANT_SIM)/$*/files.f
+	  echo $(MUTANT_TB)/inari_trg_bench_pkg.sv; \
+	  echo $(MUTANT_TB)/inari_trg_tb.sv; } > $(MUTANT_SIM)/$*/files.f
 	@cd $(ROOT) && failed=0; for run in $(MUTANT_RUNS); do \
 	  log=$(MUTANT_SIM)/$*/$$run.log; \
-	  poppy sim -f $(MUTANT_SIM)/$*/files.f --top inari_trg_tb -DFUNCTIONAL -Itb --timescale 1ns/1ps \
+	  poppy sim -f $(MUTANT_SIM)/$*/files.f --top inari_trg_tb -DFUNCTIONAL -I$(MUTANT_TB) --timescale 1ns/1ps \
 	    +test=$$run +period_ns=6.667 > $$log 2>&1; \
 	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "$* $$run PASS"; \
