@@ -8,6 +8,15 @@ STAGES       := synth floorplan place stitch cts groute route eco finish
 
 include tools/tools.mk
 
+# Sources: rtl/ and tb/ hold release 1.3. Each released build reads its
+# own sources, which make derives from them by taking the patches of eco/
+# out again, newest first: the bench's +revision change, then 1.3, then 1.1.
+RTL_SOURCES  := $(sort $(wildcard rtl/*.sv))
+TB_SOURCES   := $(sort $(wildcard tb/*))
+BENCH_PATCH  := eco/bench_revision.patch
+METAL_PATCH  := eco/release_1_3.patch
+SRC_1_0      := $(BUILD)/release_1_0/src
+
 # Release 1.1: the ECO top's build, from the patch and the released top
 ECO_PATCH := eco/release_1_1.patch
 ECO_SRC   := $(BUILD)/eco/src
@@ -15,10 +24,10 @@ ECO       := inari_trg_eco
 ECO_DIR   := $(BUILD)/$(ECO)
 ECO_START := $(BUILD)/inari_trg/6_final.odb
 
-# RTL of each level; the top reads the tile's files too, for its ports
-RTL_trg_tile  := $(sort $(wildcard $(addprefix rtl/,trg_tile*.sv trg_section*.sv trg_hilbert*.sv \
-                   trg_envelope*.sv trg_boxcar*.sv trg_reset_sync.sv trg_sync2.sv trg_clock_gate.sv)))
-RTL_inari_trg := $(sort $(wildcard rtl/*.sv))
+# Release 1.0 RTL of each level; the top reads the tile's files too, for its ports
+RTL_trg_tile  := $(patsubst rtl/%,$(SRC_1_0)/rtl/%,$(sort $(wildcard $(addprefix rtl/,trg_tile*.sv trg_section*.sv \
+                   trg_hilbert*.sv trg_envelope*.sv trg_boxcar*.sv trg_reset_sync.sv trg_sync2.sv trg_clock_gate.sv))))
+RTL_inari_trg := $(patsubst rtl/%,$(SRC_1_0)/rtl/%,$(RTL_SOURCES))
 
 # Per level
 SYNTH_RESETS_trg_tile      := rst_core_n
@@ -239,10 +248,10 @@ doc/img/%_routed.png: $(BUILD)/%/6_final.odb scripts/routed_image.tcl
 	convert $(BUILD)/$*/6_final.png -colors 32 PNG8:$@
 images: doc/img/trg_tile_routed.png doc/img/inari_trg_routed.png
 
-# Proofs and simulator runs of the mutants that the sign-off draw leaves alive
-mutant-equiv:
+# Proofs and simulator runs of the mutants that the 1.0 sign-off draw leaves alive, on 1.0's sources
+mutant-equiv: release-sources
 	$(MAKE) -f tools/mutant_equiv.mk $@ THREADS=$(THREADS)
-mutant-equiv-% mutant-bench-%:
+mutant-equiv-% mutant-bench-%: release-sources
 	$(MAKE) -f tools/mutant_equiv.mk $@ THREADS=$(THREADS)
 
 # The scan checks on each routed level and on its bad copies, where they must fail
@@ -290,18 +299,34 @@ handoff: trg_tile_spare-final trg_tile_spare-abstract trg_tile_spare-map \
 
 .PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check mutant-equiv check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density fill-trial
 
-# Release 1.1: the patch applied to copies of rtl/ and tb/, synthesis of the
-# patched top, and the functional ECO on the released top's routed database.
-# The flow's final stage and GDS merge then run on the ECO's folder.
+# Sources of the released builds: 1.3 is rtl/ and tb/ as they are, 1.1
+# without the bench change and the 1.3 patch, 1.0 without the 1.1 patch too.
+# A patch that no longer takes out exactly stops the build.
+unpatch = patch -p1 -R -s -F 0 --no-backup-if-mismatch -d $(1) < $(2)
 
-$(ECO_SRC)/.patched: $(ECO_PATCH) $(RTL_inari_trg) $(wildcard tb/*)
+$(SRC_1_0)/.derived: $(BENCH_PATCH) $(METAL_PATCH) $(ECO_PATCH) $(RTL_SOURCES) $(TB_SOURCES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	$(call unpatch,$(@D),$(BENCH_PATCH))
+	$(call unpatch,$(@D),$(METAL_PATCH))
+	$(call unpatch,$(@D),$(ECO_PATCH))
+	touch $@
+$(RTL_trg_tile) $(RTL_inari_trg): $(SRC_1_0)/.derived
+$(BUILD)/trg_tile/.synth.sha $(BUILD)/inari_trg/.synth.sha: | $(SRC_1_0)/.derived
+
+# Release 1.1: the ECO's sources, synthesis of its top, and the functional
+# ECO on the released top's routed database. The flow's final stage and GDS
+# merge then run on the ECO's folder.
+
+$(ECO_SRC)/.patched: $(BENCH_PATCH) $(METAL_PATCH) $(RTL_SOURCES) $(TB_SOURCES)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	$(call unpatch,$(ECO_SRC),$(BENCH_PATCH))
+	$(call unpatch,$(ECO_SRC),$(METAL_PATCH))
 	touch $@
 eco-src: $(ECO_SRC)/.patched
 
-RTL_$(ECO)            := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_inari_trg))
+RTL_$(ECO)            := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
 SYNTH_RESETS_$(ECO)     := $(SYNTH_RESETS_inari_trg)
 SYNTH_BLACKBOXES_$(ECO) := $(SYNTH_BLACKBOXES_inari_trg)
 VIEWS_$(ECO)            := $(VIEWS_inari_trg)
@@ -528,10 +553,9 @@ doc/img/%_spare.png: $(BUILD)/%_spare/6_final.odb flow/spare/image.tcl
 	convert $(BUILD)/$*_spare/spare.png -colors 32 PNG8:$@
 
 # Release 1.3: REVISION as a metal-only fix on the spares of the routed 1.2
-# top. The 1.3 sources are rtl/ and tb/ with the 1.1 and 1.3 patches; the
-# patch module at the register boundary is mapped onto free spares, and only
-# wires and vias change (doc/spec.rst, Metal-only fix).
-METAL_PATCH := eco/release_1_3.patch
+# top. The 1.3 sources are rtl/ and tb/; the patch module at the register
+# boundary is mapped onto free spares, and only wires and vias change
+# (doc/spec.rst, Metal-only fix).
 METAL_SRC   := $(BUILD)/metal/src
 METAL       := inari_trg_metal
 METAL_DIR   := $(BUILD)/$(METAL)
@@ -542,15 +566,33 @@ METAL_REACH := 246
 PYTHON_EXE  ?= python3
 METAL_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_4
 
-$(METAL_SRC)/.patched: $(ECO_PATCH) $(METAL_PATCH) $(RTL_inari_trg) $(wildcard tb/*)
+$(METAL_SRC)/.patched: $(RTL_SOURCES) $(TB_SOURCES)
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
 	cp -r rtl tb $(METAL_SRC)/
-	patch -p1 -s -d $(METAL_SRC) < $(ECO_PATCH)
-	patch -p1 -s -d $(METAL_SRC) < $(METAL_PATCH)
 	touch $@
 metal-src: $(METAL_SRC)/.patched
 
-RTL_$(METAL)              := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_inari_trg))
+# Derived sources against the checksums of the release 1.3 run's copies
+SOURCE_SUMS := digests/sources.sha256
+release-sources: $(SRC_1_0)/.derived $(ECO_SRC)/.patched $(METAL_SRC)/.patched
+source-check: release-sources
+	sha256sum --strict -c $(SOURCE_SUMS)
+.PHONY: release-sources source-check
+
+# Generated file: the bench's change since the merge commit, with its header
+MERGE_COMMIT := b493ef8
+bench-revision-patch:
+	{ sed -n '/^#/p' $(BENCH_PATCH); git diff $(MERGE_COMMIT) -- tb/; } > $(BENCH_PATCH).new && mv $(BENCH_PATCH).new $(BENCH_PATCH)
+.PHONY: bench-revision-patch
+
+# Generated file: checksums of the released builds' sources, from a release
+# run's checkout and build folder
+source-sums:
+	{ cd $(RELEASE_CHECKOUT) && sha256sum rtl/*.sv tb/* | sed 's#  #  $(SRC_1_0)/#'; \
+	  cd $(RELEASE_BUILD) && sha256sum eco/src/rtl/*.sv eco/src/tb/* metal/src/rtl/*.sv | sed 's#  #  build/#'; } > $(SOURCE_SUMS)
+.PHONY: source-sums
+
+RTL_$(METAL)              := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_SOURCES))
 SYNTH_RESETS_$(METAL)     := $(SYNTH_RESETS_inari_trg)
 SYNTH_BLACKBOXES_$(METAL) := $(SYNTH_BLACKBOXES_inari_trg)
 VIEWS_$(METAL)            := $(VIEWS_inari_trg)

@@ -1,28 +1,28 @@
 {
   "top": "inari_trg",
   "files": [
-    "rtl/trg_sync2.sv",
-    "rtl/trg_reset_sync.sv",
-    "rtl/trg_clock_gate.sv",
-    "rtl/trg_section_loop.sv",
-    "rtl/trg_section.sv",
-    "rtl/trg_tile_csa.sv",
-    "rtl/trg_tile_csa_tree.sv",
-    "rtl/trg_tile_product_rows.sv",
-    "rtl/trg_tile_square_rows.sv",
-    "rtl/trg_tile_hilbert_phase.sv",
-    "rtl/trg_hilbert.sv",
-    "rtl/trg_envelope.sv",
-    "rtl/trg_boxcar.sv",
-    "rtl/trg_tile.sv",
-    "rtl/trg_sram.sv",
-    "rtl/trg_feeder.sv",
-    "rtl/trg_coincidence.sv",
-    "rtl/trg_ring.sv",
-    "rtl/trg_readout.sv",
-    "rtl/trg_regs.sv",
-    "rtl/trg_core_ctrl.sv",
-    "rtl/inari_trg.sv"
+    "build/release_1_0/src/rtl/trg_sync2.sv",
+    "build/release_1_0/src/rtl/trg_reset_sync.sv",
+    "build/release_1_0/src/rtl/trg_clock_gate.sv",
+    "build/release_1_0/src/rtl/trg_section_loop.sv",
+    "build/release_1_0/src/rtl/trg_section.sv",
+    "build/release_1_0/src/rtl/trg_tile_csa.sv",
+    "build/release_1_0/src/rtl/trg_tile_csa_tree.sv",
+    "build/release_1_0/src/rtl/trg_tile_product_rows.sv",
+    "build/release_1_0/src/rtl/trg_tile_square_rows.sv",
+    "build/release_1_0/src/rtl/trg_tile_hilbert_phase.sv",
+    "build/release_1_0/src/rtl/trg_hilbert.sv",
+    "build/release_1_0/src/rtl/trg_envelope.sv",
+    "build/release_1_0/src/rtl/trg_boxcar.sv",
+    "build/release_1_0/src/rtl/trg_tile.sv",
+    "build/release_1_0/src/rtl/trg_sram.sv",
+    "build/release_1_0/src/rtl/trg_feeder.sv",
+    "build/release_1_0/src/rtl/trg_coincidence.sv",
+    "build/release_1_0/src/rtl/trg_ring.sv",
+    "build/release_1_0/src/rtl/trg_readout.sv",
+    "build/release_1_0/src/rtl/trg_regs.sv",
+    "build/release_1_0/src/rtl/trg_core_ctrl.sv",
+    "build/release_1_0/src/rtl/inari_trg.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,8 +33,8 @@
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "inari_trg_tb",
-    "files": ["tb/inari_trg_bench_pkg.sv", "tb/inari_trg_tb.sv"],
-    "inc": ["tb"],
+    "files": ["build/release_1_0/src/tb/inari_trg_bench_pkg.sv", "tb/inari_trg_tb.sv"],
+    "inc": ["build/release_1_0/src/tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -1,19 +1,19 @@
 {
   "top": "trg_tile",
   "files": [
-    "rtl/trg_reset_sync.sv",
-    "rtl/trg_clock_gate.sv",
-    "rtl/trg_section_loop.sv",
-    "rtl/trg_section.sv",
-    "rtl/trg_tile_csa.sv",
-    "rtl/trg_tile_csa_tree.sv",
-    "rtl/trg_tile_product_rows.sv",
-    "rtl/trg_tile_square_rows.sv",
-    "rtl/trg_tile_hilbert_phase.sv",
-    "rtl/trg_hilbert.sv",
-    "rtl/trg_envelope.sv",
-    "rtl/trg_boxcar.sv",
-    "rtl/trg_tile.sv"
+    "build/release_1_0/src/rtl/trg_reset_sync.sv",
+    "build/release_1_0/src/rtl/trg_clock_gate.sv",
+    "build/release_1_0/src/rtl/trg_section_loop.sv",
+    "build/release_1_0/src/rtl/trg_section.sv",
+    "build/release_1_0/src/rtl/trg_tile_csa.sv",
+    "build/release_1_0/src/rtl/trg_tile_csa_tree.sv",
+    "build/release_1_0/src/rtl/trg_tile_product_rows.sv",
+    "build/release_1_0/src/rtl/trg_tile_square_rows.sv",
+    "build/release_1_0/src/rtl/trg_tile_hilbert_phase.sv",
+    "build/release_1_0/src/rtl/trg_hilbert.sv",
+    "build/release_1_0/src/rtl/trg_envelope.sv",
+    "build/release_1_0/src/rtl/trg_boxcar.sv",
+    "build/release_1_0/src/rtl/trg_tile.sv"
   ],
   "inc": [],
   "clocks": [{"port": "clk_core", "period_ns": 6.667, "target_ns": 6.667}],
@@ -22,19 +22,19 @@
     "top": "inari_trg_tb",
     "instance": "dut.u_tile0",
     "files": [
-      "rtl/trg_sync2.sv",
-      "rtl/trg_sram.sv",
-      "rtl/trg_feeder.sv",
-      "rtl/trg_coincidence.sv",
-      "rtl/trg_ring.sv",
-      "rtl/trg_readout.sv",
-      "rtl/trg_regs.sv",
-      "rtl/trg_core_ctrl.sv",
-      "rtl/inari_trg.sv",
-      "tb/inari_trg_bench_pkg.sv",
-      "tb/inari_trg_tb.sv"
+      "build/release_1_0/src/rtl/trg_sync2.sv",
+      "build/release_1_0/src/rtl/trg_sram.sv",
+      "build/release_1_0/src/rtl/trg_feeder.sv",
+      "build/release_1_0/src/rtl/trg_coincidence.sv",
+      "build/release_1_0/src/rtl/trg_ring.sv",
+      "build/release_1_0/src/rtl/trg_readout.sv",
+      "build/release_1_0/src/rtl/trg_regs.sv",
+      "build/release_1_0/src/rtl/trg_core_ctrl.sv",
+      "build/release_1_0/src/rtl/inari_trg.sv",
+      "build/release_1_0/src/tb/inari_trg_bench_pkg.sv",
+      "build/release_1_0/src/tb/inari_trg_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": ["build/release_1_0/src/tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

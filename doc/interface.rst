@@ -3,7 +3,10 @@ Inari-TRG interface
 =============================
 
 This is what an integrator and a testbench see at the ports of ``inari_trg``
-and ``trg_tile``. Behaviour behind the ports is in the specification.
+and ``trg_tile``. Behaviour behind the ports is in the specification. It
+describes release 1.3, whose sources are ``rtl/`` and ``tb/``; the ports are
+the same in every release, and the registers that differ are listed under
+``REVISION`` below.
 
 Top-level ports
 ===============

@@ -15,18 +15,26 @@ hardened once and placed four times. ``inari_trg`` holds the feeder, the ring
 buffers, the coincidence, the readout and the register block. The kit is IHP
 SG13G2. Timing figures are at the slow corner (1.08 V, 125 C) unless stated.
 
-This document describes release 1.1. It adds two read-only registers to the
-register block, ``HIT_TIME`` and ``HIT_CHANNELS``, which keep the time and
-the voting channels of the last accepted hit (Hit time and channels).
-Release 1.0 (tag ``v1.0``) lacks them and is otherwise the same. The change
-is made as a functional ECO on the routed 1.0 top, so ``rtl/`` stays at 1.0
-and the RTL of 1.1 is ``rtl/`` with ``eco/release_1_1.patch`` applied.
+This document describes release 1.3, which is what ``rtl/`` and ``tb/``
+hold. Release 1.1 adds two read-only registers to the register block,
+``HIT_TIME`` and ``HIT_CHANNELS``, which keep the time and the voting
+channels of the last accepted hit (Hit time and channels). Release 1.0 (tag
+``v1.0``) lacks them and is otherwise the same. Release 1.2 adds groups of
+spare cells to both levels and changes no function (Spare cells). Release
+1.3 adds the read-only ``REVISION`` register (Revision), made from spare
+cells of the 1.2 top by a change of metal and vias only (Metal-only fix).
 
-Release 1.2 adds groups of spare cells to both levels and changes no
-function (Spare cells). Release 1.3 adds the read-only ``REVISION`` register
-(Revision), made from spare cells of the 1.2 top by a change of metal and
-vias only (Metal-only fix). Its RTL is ``rtl/`` with
-``eco/release_1_1.patch`` and then ``eco/release_1_3.patch`` applied.
+Releases 1.1 and 1.3 were made as ECOs on routed layouts, each from a patch
+to the sources that ``eco/`` keeps (``release_1_1.patch``,
+``release_1_3.patch``). Both patches are now merged into ``rtl/`` and
+``tb/``. Each released build still reads its own sources, which make
+derives from the merged ones by taking the patches out again, newest
+first: the 1.3 copy is ``rtl/`` as it is, the 1.1 copy lacks the 1.3 patch
+and the 1.0 copy lacks both. ``digests/sources.sha256`` holds the checksums
+of these copies from the release 1.3 run, and ``make source-check``
+compares them. The testbench takes the ``REVISION`` value that the build
+must return from ``+revision`` (0x00000103 here), and a run without it
+stops at time 0.
 
 The reference model in ``model/`` implements every formula below bit for bit,
 except the cycle count and the hit registers of release 1.1 and

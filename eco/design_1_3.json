@@ -62,18 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=readout",
-      "+test=backpressure",
-      "+test=commit_sweep",
-      "+test=resets",
-      "+test=handshake_resets",
-      "+test=fill_rearm",
-      "+test=pole_tone",
-      "+test=registers",
-      "+test=warmup",
-      "+test=hit_time"
+      "+test=workload +revision=00000103",
+      "+test=latency +revision=00000103",
+      "+test=readout +revision=00000103",
+      "+test=backpressure +revision=00000103",
+      "+test=commit_sweep +revision=00000103",
+      "+test=resets +revision=00000103",
+      "+test=handshake_resets +revision=00000103",
+      "+test=fill_rearm +revision=00000103",
+      "+test=pole_tone +revision=00000103",
+      "+test=registers +revision=00000103",
+      "+test=warmup +revision=00000103",
+      "+test=hit_time +revision=00000103"
     ]
   },
   "spec": "doc/spec.rst",

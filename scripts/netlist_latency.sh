@@ -3,7 +3,8 @@
 # Usage: netlist_latency.sh [final|synth|STAGE]  (stage of both levels' netlists,
 #        final by default), or netlist_latency.sh TOP.v TILE.v
 # The netlists are taken from TOP_BUILD and TILE_BUILD (build/inari_trg and
-# build/trg_tile by default).
+# build/trg_tile by default), the bench from LATENCY_BENCH (tb/ by default,
+# with LATENCY_PLUSARGS, +revision=00000103 by default).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -31,6 +32,7 @@ fi
 
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
+bench=$(cd "${LATENCY_BENCH:-$root/tb}" 2>/dev/null && pwd) || { echo "latency: no bench folder ${LATENCY_BENCH:-}"; echo "latency: FAIL"; exit 1; }
 files=$build/$name.f
 log=$build/$name.log
 : > "$files"
@@ -44,10 +46,11 @@ for file in "$top" "$tile" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_I
 done
 echo "-v $cells/sg13g2_stdcell.v" >> "$files"
 echo "-v $cells/sg13g2_udp.v" >> "$files"
-echo "latency $name: top $top, tile $tile"
+echo "latency $name: top $top, tile $tile, bench $bench ${LATENCY_PLUSARGS-+revision=00000103}"
 
 start=$SECONDS
-timeout "$limit_seconds" make -s -C "$root" -f tools/checks.mk latency-sim FILES="$files" LOG="$log" NETLIST=1
+timeout "$limit_seconds" make -s -C "$root" -f tools/checks.mk latency-sim FILES="$files" LOG="$log" NETLIST=1 \
+  BENCH_DIR="$bench" BENCH_PLUSARGS="${LATENCY_PLUSARGS-+revision=00000103}"
 status=$?
 echo "latency $name: simulator exit $status after $((SECONDS - start)) s, log $log"
 grep -E '^(FIGURE|BENCH|note channel)' "$log" 2>/dev/null

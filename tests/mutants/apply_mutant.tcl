@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
-# Copies rtl/ into OUT/rtl and applies one surviving mutant of the sign-off draw.
+# Copies release 1.0's RTL into OUT/rtl and applies one surviving mutant of the sign-off draw.
 # Usage: tclsh tests/mutants/apply_mutant.tcl NAME OUT
+#   The RTL is taken from MUTANT_RTL, build/release_1_0/src/rtl by default (make release-sources).
 #   NAME: tile5 tile10 tile19 tile21 top16 top26 top32, or none for a plain copy
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
@@ -10,9 +11,17 @@ if {$name eq "" || $out eq ""} {
     exit 2
 }
 
+set source_dir [file join $root build release_1_0 src rtl]
+if {[info exists env(MUTANT_RTL)]} {
+    set source_dir $env(MUTANT_RTL)
+}
+if {![file isdirectory $source_dir]} {
+    puts stderr "apply_mutant: no RTL folder $source_dir"
+    exit 1
+}
 file delete -force [file join $out rtl]
 file mkdir [file join $out rtl]
-foreach source [glob [file join $root rtl *.sv]] {
+foreach source [glob [file join $source_dir *.sv]] {
     file copy $source [file join $out rtl]
 }
 

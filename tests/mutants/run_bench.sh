@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Builds the top-level testbench in Verilator on a mutated copy of the RTL and runs the named runs
+# Builds release 1.0's top-level testbench in Verilator on a mutated copy of its RTL and runs the named runs
 # Usage: run_bench.sh MUTANT RUN...   (MUTANT none for the unmutated RTL)
 set -u
 
@@ -9,6 +9,7 @@ shift
 work=${MUTANT_WORK:-$root/build/mutants_work}/bench_$mutant
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+bench=${MUTANT_TB:-build/release_1_0/src/tb}
 
 tclsh "$root/tests/mutants/apply_mutant.tcl" "$mutant" "$work" || exit 1
 
@@ -16,11 +17,11 @@ mkdir -p "$work/obj"
 cd "$root"
 verilator --binary --timing -j 2 --top-module inari_trg_tb -Mdir "$work/obj" \
   -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ZERODLY -Wno-TIMESCALEMOD \
-  -DFUNCTIONAL -Itb --timescale 1ns/1ps \
+  -DFUNCTIONAL -I"$bench" --timescale 1ns/1ps \
   "$work"/rtl/*.sv \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
-  tb/inari_trg_bench_pkg.sv tb/inari_trg_tb.sv \
+  "$bench/inari_trg_bench_pkg.sv" "$bench/inari_trg_tb.sv" \
   > "$work/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$work/obj/Vinari_trg_tb" ]; then
   grep -E '^%Error' "$work/build.log" | head -n 30
