@@ -52,7 +52,8 @@ eco_checks() {
     step eco_flat_timing env TOP_BUILD=$eco FLAT_BUILD=build/checks/eco/timing bash scripts/flat_timing.sh final final
     step eco_views make THREADS=4 inari_trg_eco-views
     step eco_clock python3 scripts/eco_clock.py build/views_eco/inari_trg "$eco/7_1_patch.released.txt"
-    step eco_netlist_latency env TOP_BUILD=$eco LATENCY_BUILD=build/checks/eco/latency bash scripts/netlist_latency.sh final
+    step eco_netlist_latency env TOP_BUILD=$eco LATENCY_BUILD=build/checks/eco/latency $bench_1_0 \
+        bash scripts/netlist_latency.sh final
     step eco_pin_table env LEVEL=inari_trg DEF=build/inari_trg/6_final.def \
         python3 scripts/pin_table.py --compare "$eco/6_final.def"
     step pin_table_bad_input env PIN_TEST_BUILD=build/checks/eco/pins_bad bash tests/pins/run.sh
@@ -90,18 +91,21 @@ metal_build() {
     step metal_top_lef cmp build/inari_trg_spare/inari_trg.lef build/inari_trg_metal/inari_trg.lef
 }
 
+# Release 1.0's bench, for the latency runs of the builds that 1.3 did not change
+bench_1_0="LATENCY_BENCH=build/release_1_0/src/tb LATENCY_PLUSARGS="
+
 # The project's own checks on the final netlists and layouts of 1.0
 released_checks() {
     step floorplan make THREADS=4 check-floorplan
     step floorplan_bad_inputs bash scripts/test_check_floorplan.sh
-    step xcheck_rtl bash tests/xcheck/run.sh rtl
+    step xcheck_rtl bash tests/xcheck/run.sh rtl build/release_1_0/src/rtl
     step xcheck_netlist bash tests/xcheck/run.sh netlist build/inari_trg/6_final.v build/trg_tile/6_final.v
     step scan_trg_tile bash tests/scan/run.sh trg_tile
     step scan_inari_trg bash tests/scan/run.sh inari_trg
     step scan_bad_inputs make THREADS=4 test-scan-check
     step flat_timing bash scripts/flat_timing.sh final final
     for level in trg_tile inari_trg; do step "views_$level" make THREADS=4 "$level-views"; done
-    step netlist_latency bash scripts/netlist_latency.sh final
+    step netlist_latency env $bench_1_0 bash scripts/netlist_latency.sh final
     step loop_report_bad_inputs make THREADS=4 test-loop-report
     step mutant_equiv make THREADS=4 mutant-equiv-tile5 mutant-equiv-tile19 mutant-equiv-tile21 mutant-equiv-top26
     step antenna_bad_input bash tests/antenna/run.sh
@@ -144,7 +148,8 @@ spare_checks() {
     step spare_xcheck_netlist env XCHECK_BUILD=build/checks/spare/xcheck \
         bash tests/xcheck/run.sh netlist "$top/6_final.v" "$tile/6_final.v"
     step spare_flat_timing env $spare_env FLAT_BUILD=build/checks/spare/timing bash scripts/flat_timing.sh final final
-    step spare_netlist_latency env $spare_env LATENCY_BUILD=build/checks/spare/latency bash scripts/netlist_latency.sh final
+    step spare_netlist_latency env $spare_env LATENCY_BUILD=build/checks/spare/latency $bench_1_0 \
+        bash scripts/netlist_latency.sh final
 }
 
 spare_antenna() {
@@ -211,6 +216,24 @@ metal_antenna() {
     step metal_strict_antenna env TOP_BUILD=build/inari_trg_metal ANTENNA_BUILD=build/checks/metal/antenna \
         bash scripts/strict_antenna.sh inari_trg
 }
+# The merged sources: derived released sources against their checksums, the
+# bench in the simulator, and every rebuilt GDS and netlist against the
+# release 1.3 run's digests
+source_checks() {
+    step source_check make -s source-check
+    step source_bad_input env SOURCE_TEST_BUILD=build/checks/$list/sources_bad bash tests/digest/sources_bad_input.sh
+    step bench_simulator make -s -f tools/bench.mk bench-poppy BENCH_POPPY=$(pwd)/build/checks/$list/bench
+}
+digest_checks() {
+    for build in "$@"; do
+        step "digest_$build" "${PYTHON_EXE:-python3}" scripts/gds_digest.py check "build/$build/6_final.gds" "digests/$build.gds.csv"
+    done
+}
+netlist_checks() {
+    step digest_netlists sha256sum --strict -c digests/netlists.sha256
+    step digest_bad_input env DIGEST_TEST_BUILD=build/checks/$list/digest_bad bash tests/digest/bad_input.sh
+}
+
 antennas() {
     released_antenna
     eco_antenna
@@ -226,16 +249,25 @@ ci)
     step unit_tile sh tests/unit/run_tile.sh
     step unit_top sh tests/unit/run_top_smoke.sh
 
-    # Sign-off of the sources: lock, design description and testbench
+    # The released builds' sources derived from the merged ones, and the
+    # merged bench in the simulator
+    source_checks
+
+    # Sign-off of the sources: lock, design description and testbench of
+    # release 1.0 (the derived sources) and of release 1.3 (rtl/ and tb/)
     for level in trg_tile inari_trg; do
         step "function_$level" signoff run "signoff/$level.toml" --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" \
             --out "build/signoff/$level.function"
     done
+    step function_inari_trg_metal signoff run signoff/inari_trg_metal.toml --only "${SIGNOFF_METAL_FUNCTION:-lock,design,bench}" \
+        --out build/signoff/inari_trg_metal.function
 
     # Full-size flow through detailed routing, its rules on the final layouts,
     # the last netlists proved equal to the RTL, early sign-off on each placed level
     step flow make THREADS=4 trg_tile-final inari_trg-final
     step flow_gate make THREADS=4 flow-gate
+    digest_checks trg_tile inari_trg
+    step digest_bad_input env DIGEST_TEST_BUILD=build/checks/ci/digest_bad bash tests/digest/bad_input.sh
     step equivalence make -f Makefile -f tools/equiv.mk THREADS=4 equiv-final
     for level in trg_tile inari_trg; do
         step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/3_place.def"
@@ -272,6 +304,11 @@ signoff)
     eco_build
     spare_build
     metal_build
+
+    # The merged sources, and every rebuilt GDS and netlist against its digest
+    source_checks
+    digest_checks trg_tile inari_trg inari_trg_eco trg_tile_spare inari_trg_spare inari_trg_metal
+    netlist_checks
 
     # The six sign-offs in two lanes, and the strict antenna checks in a
     # third, beside the project's other checks. Each top follows the tile
@@ -323,6 +360,8 @@ esac
 
 passed=$(grep -c '^pass ' "$results")
 failed=$(grep -c '^FAIL ' "$results")
-echo "$list: $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')missed"
+if [ "$failed" -gt 0 ]; then
+    echo "$list: missed $(grep '^FAIL ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
