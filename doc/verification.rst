@@ -138,7 +138,10 @@ Trigger latency on netlists
 top's netlist with the tile's netlist, the kit's cell models and the SRAM
 model. It fails on a bench failure, on a missing ``FIGURE trigger_latency``
 and when any channel takes more than 48 cycles (the specification's limit).
-Without arguments it takes both levels' ``6_final.v``.
+Without arguments it takes both levels' ``6_final.v``. The bench comes from
+``LATENCY_BENCH``, ``tb/`` by default with ``+revision=00000103``; the
+netlists of 1.0, 1.1 and 1.2 run with release 1.0's bench, as they did in
+their own release runs.
 
 Section loops
 =============
@@ -424,6 +427,51 @@ filler moved by a site and passing a Metal3 shape, and
 ``tests/metal/map_used.sh`` shows a rewired spare marked used. The route
 stage stops on any change of a cell's name, master, place or orientation.
 The 1.2 top's checks run on the 1.3 top as ``metal_`` steps.
+
+Merged sources and release digests
+==================================
+
+``rtl/`` and ``tb/`` hold release 1.3. The released builds read copies
+that make derives by taking the patches of ``eco/`` out again
+(``doc/spec.rst``, introduction). ``make source-check`` compares the
+derived 1.0 RTL and bench, the 1.1 copy and the 1.3 RTL with the checksums
+of the release 1.3 run's copies (``digests/sources.sha256``), and
+``tests/digest/sources_bad_input.sh`` shows it failing on one byte changed
+in the 1.0 register block and on a missing file. The patches are taken out
+with no fuzz, so a patch that no longer fits stops the build.
+
+The bench reads the expected ``REVISION`` value from ``+revision`` and
+stops at time 0 without it. Each run of the bench gives it: the 1.3
+design description adds ``+revision=00000103`` to each of its 12 runs, and
+so do ``tools/bench.mk``, ``tests/run_bench.sh`` and the latency run of the
+1.3 netlist. The released benches of 1.0 and 1.1, which sign-off runs on
+those builds, do not read ``REVISION`` and take no value.
+
+=========================  ===================================  ========================
+Check                      Sources and bench                    Build
+=========================  ===================================  ========================
+1.0 tile and top, 1.2      ``build/release_1_0/src``            ``trg_tile``,
+tile sign-off                                                   ``inari_trg``,
+                                                                ``trg_tile_spare``
+1.1 and 1.2 top sign-off   ``build/eco/src``                    ``inari_trg_eco``,
+                                                                ``inari_trg_spare``
+1.3 top sign-off           ``build/metal/src``, a copy of       ``inari_trg_metal``
+                           ``rtl/`` and ``tb/``
+Four-state start           1.0 RTL (``xcheck_rtl``), merged     RTL
+                           RTL (``metal_xcheck_rtl``)
+Latency on netlists        1.0 bench for 1.0 to 1.2, merged     every routed top
+                           bench for 1.3
+Mutant proofs and benches  1.0 RTL and bench                    mutant copies
+Unit benches, bench in     ``rtl/`` and ``tb/``                 RTL
+the simulator
+=========================  ===================================  ========================
+
+``make digest-check`` and the ``digest_`` steps of ``make signoff`` compare
+every rebuilt GDS with the release 1.3 run's digest layer by layer, and the
+ten released netlists with their checksums (``digests/README.rst``).
+``tests/digest/bad_input.sh`` shows the GDS check failing on a filler moved
+by one site, with nine layers named, and on a digest row taken out, the
+checksum failing on a changed netlist, and an unchanged copy passing.
 
 Not yet run
 ===========
