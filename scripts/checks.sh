@@ -266,8 +266,14 @@ ci)
     # the last netlists proved equal to the RTL, early sign-off on each placed level
     step flow make THREADS=4 trg_tile-final inari_trg-final
     step flow_gate make THREADS=4 flow-gate
-    digest_checks trg_tile inari_trg
-    step digest_bad_input env DIGEST_TEST_BUILD=build/checks/ci/digest_bad bash tests/digest/bad_input.sh
+
+    # The digest check on bad copies of this build's tile, against a digest
+    # of the same build, since CI may run on another host than the release
+    step digest_write sh -c '"${PYTHON_EXE:-python3}" scripts/gds_digest.py write build/trg_tile/6_final.gds \
+        --out build/checks/ci/trg_tile.gds.csv --source "CI build, trg_tile/6_final.gds" &&
+        sha256sum build/trg_tile/6_final.v > build/checks/ci/netlists.sha256'
+    step digest_bad_input env DIGEST_TEST_BUILD=build/checks/ci/digest_bad DIGEST_NETLIST_SUMS=build/checks/ci/netlists.sha256 \
+        bash tests/digest/bad_input.sh build/trg_tile/6_final.gds build/checks/ci/trg_tile.gds.csv
     step equivalence make -f Makefile -f tools/equiv.mk THREADS=4 equiv-final
     for level in trg_tile inari_trg; do
         step "early_$level" signoff run "signoff/$level.toml" --early "build/$level/3_place.def"

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # The GDS digest and netlist checksums on a released build and on bad copies of it
+# Usage: bad_input.sh [GDS [DIGEST]]; DIGEST_NETLIST_SUMS names other netlist checksums
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -53,7 +54,7 @@ level=$(basename "$(dirname "$gds")")
 entry=build/$level/6_final.v
 sums=$build/netlist/one.sha256
 mkdir -p "$build/netlist/build/$level"
-grep "  $entry\$" "$root/digests/netlists.sha256" > "$sums"
+grep "  $entry\$" "${DIGEST_NETLIST_SUMS:-$root/digests/netlists.sha256}" > "$sums"
 if [ ! -s "$sums" ] || [ ! -s "$(dirname "$gds")/6_final.v" ]; then
   echo "case 3, netlist changed: no checksum of $entry or no $(dirname "$gds")/6_final.v"
   status=1
