@@ -163,7 +163,21 @@ held trial, above Metal4         inari_trg  route      n/a      n/a      n/a    
 held 1, above Metal5             inari_trg  final      0.258    0        0.086   n/a       0      n/a         metal_held.rst
 ===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
 
-Records of checks and trials outside the flow's runs: ``exceptions.rst``
+Clock survey of the merged 1.3 sources at clk_core 6.0 ns
+(``clock_survey.rst``), in a trial folder with copies of the constraints;
+placement with ideal clocks, synthesized area for synthesis.
+
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+Run                              Level      Stage      WNS      TNS      Hold    Overflow  DRC    Area um2    Record
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+survey, 6.0 ns                   trg_tile   placement  0.287    0        0.196   n/a       n/a    n/a         clock_survey.rst
+survey, 6.0 ns                   inari_trg  placement  -0.067   -24.013  -0.601  n/a       n/a    n/a         clock_survey.rst
+survey, section trial 6.0 ns     section    placement  0.08     n/a      0.38    n/a       n/a    111,058     clock_survey.rst
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+
+Records of checks and trials outside the flow's runs: ``main_1_3.rst``
+(the sources merged at 1.3, the derived released sources, the bench's
+``+revision`` and the release digests), ``exceptions.rst``
 (every timing exception read against the routed design), ``scan.rst`` (scan
 completeness), ``clock_latency.rst`` (clock insertion per pin group and
 what the timing views carry), ``pins.rst`` (pin tables and their check),
