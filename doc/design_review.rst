@@ -780,9 +780,10 @@ also runs on the routed 1.3 netlist (gatesim).
      - ``make signoff`` rebuilds 1.2, so "unchanged" compares with a
        rebuild, not with the released files.
      - major
-     - Open. The GDS files carry no stable checksum, and no geometry
-       digest of the released 1.2 is kept. The 1.2 rebuild passes its own
-       sign-off in the same run.
+     - Closed. ``digests/`` keeps a per-layer geometry digest of each of
+       the six released GDS files and the checksums of the released
+       netlists, from the release 1.3 run's build, and ``make signoff``
+       compares every rebuild with them (``runs/main_1_3.rst``).
    * - R13-15
      - Fill and the mask list
      - Regenerated fill would change every metal mask or a base layer.

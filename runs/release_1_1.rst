@@ -92,3 +92,88 @@ The dry run of ``.ci/run`` in a fresh clone of ``4962827``, with an empty
 (460 s) and its proof (6 s). The one of ``6df56c5`` before it passed 15 of
 16: the ECO's design check ran before the route that applies the patch, and
 ``4962827`` moves it after.
+
+README sections of release 1.1
+==============================
+
+Until the sources were merged at release 1.3, the README opened with the
+sections below, which are kept here as they stood. Paths and commands
+in them describe the repository of that time.
+
+Release 1.1
+-----------
+
+Release 1.1 (tag ``v1.1``) added two read-only
+registers to the top's register block: ``HIT_TIME`` (0x0007), the
+``clk_core`` cycle count at the edge at which an accepted hit's vote rose,
+and ``HIT_CHANNELS`` (0x0008), the four vote inputs at that edge, both read
+through the status snapshot together with ``EVENTS`` (``doc/spec.rst``, Hit
+time and channels). Release 1.0 lacks them. The change is a late functional
+ECO on the released top's routed database: the RTL and testbench change is
+a patch (``eco/release_1_1.patch``) that make applies to a copy in
+``build/eco/src``, and the ECO stages (``flow/eco``, ``runs/eco_1_1.rst``)
+add the patch's gates and registers to the routed top without moving or
+resizing a released cell. The tiles, the pins, the outline, the keep-out
+and the supplies are those of 1.0.
+
+Release 1.0 is still built and signed off: ``rtl/``, ``tb/`` and the flow's
+stage scripts are unchanged, and ``make signoff`` builds 1.0 first and signs
+off the tile and the 1.0 top before it builds the ECO. The release run
+(``runs/release_1_1.rst``) ran ``make signoff`` as one command from a clean
+checkout of ``6df56c5`` with an empty build folder: SIGNOFF PASS on the tile
+(28 checks), on the 1.0 top (30, levels included) and on the ECO top (31,
+frozen and levels included), and 34 of its 35 steps passed in 97 minutes.
+The last, the strict antenna check of the ECO top, wrote no report, since
+the kit's deck put it beside the GDS for a relative folder name; with the
+script fixed (``f1a3f1f``) the step alone, on the same build, gave
+0 markers (pass, 729 s). The whole command was not run again on the fixed commit. ``make handoff`` then built the 1.1 views
+(28 files, clean manifest of ``6df56c5``). Later commits change only the CI
+list's order, that script, documents, run records and pictures. A dry run of ``.ci/run``
+in a fresh clone of ``4962827`` with an empty ``HOME`` passed 16 of 16 steps
+in 24 minutes.
+
+.. image:: ../doc/img/inari_trg_eco.png
+   :width: 300
+
+The top's east band after the ECO (x 2,200 to 2,566 um, y 0 to 800 um),
+with the cells that the ECO added highlighted, drawn from the release
+build.
+
+Release 1.1 targets
+-------------------
+
+Figures are from the release 1.1 run. Timing is at the slow corner for
+setup and at the fast corner for hold, from the sign-off command's own
+extraction.
+
+==================================  ==============  ==================  ========================================
+Target                              Required        Measured            Run
+==================================  ==============  ==================  ========================================
+Sign-off, tile / 1.0 top / ECO top  SIGNOFF PASS    PASS / PASS / PASS  release 1.1 run, ``6df56c5``
+ECO top setup / hold                >= 0            +0.231 / +0.057 ns  release 1.1 run (slack)
+1.0 top setup / hold                >= 0            +0.206 / +0.081 ns  release 1.1 run (slack)
+Tile setup / hold                   >= 0            +0.223 / +0.082 ns  release 1.1 run (slack)
+Flat setup / hold, ECO top          >= 0            +0.166 / +0.083 ns  release 1.1 run (eco_flat_timing)
+Released cells moved / resized      0 / 0           0 / 0               release 1.1 run (frozen, goals)
+Cells added / patch's count         (stated)        792 / 748 (1.06)    release 1.1 run (goals)
+Released cells removed              dead logic      223, listed         release 1.1 run (frozen)
+Pins, pin order, outline            as 1.0          equal               release 1.1 run (frozen, eco_pin_table)
+Keep-out, ECO's LEF and GDS         nothing in the  0 shapes, 0 cells   release 1.1 run (eco_floorplan)
+                                    corner
+Die area, top                       <= 4,115,300    4,115,223 um2       release 1.1 run (goals)
+                                    um2
+Trigger latency, RTL / ECO netlist  <= 48 cycles    35 / 35             bench ``latency``, eco_netlist_latency
+Readout of one event                3,072 cycles    3,072               bench ``readout``, release 1.1 run
+Samples per cycle per channel       2               2                   bench ``workload``, release 1.1 run
+Line / branch coverage, patched     >= 90%          100% / 99.6%        release 1.1 run (coverage)
+Mutants caught, patched top         >= 85% / 70%    93.3% / 95%         release 1.1 run (mutants, draw /
+                                                                        control)
+Equivalence, ECO netlist to         proved          equivalent          sign-off equiv, rtl; eco_equivalence
+patched RTL
+Scan chains, ECO top                every flop      15,810 on 8 chains  eco_scan_shift, eco_scan_database
+Static IR drop / power, ECO top     1.5% / -        0.11% / 215.07 mW   release 1.1 run (ir, power)
+Strict antennas, ECO top            0 markers       0                   eco_strict_antenna, rerun alone on
+                                                                        the release build (``f1a3f1f``)
+New registers' clock insertion      measured        2.271 to 2.979 ns   eco_clock (released 2.355 to
+(slow)                                                                  2.869)
+==================================  ==============  ==================  ========================================

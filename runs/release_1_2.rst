@@ -118,3 +118,95 @@ Not done
 
 No metal-only fix was made on the spares. The whole command ran on
 ``5f70758``; the later commits change documents and run records only.
+
+README sections of release 1.2
+==============================
+
+Until the sources were merged at release 1.3, the README opened with the
+sections below, which are kept here as they stood. Paths and commands
+in them describe the repository of that time.
+
+Release 1.2
+-----------
+
+This is release 1.2 of Inari-TRG (tag ``v1.2``). It adds groups of spare
+cells to the tile and the top, so that a later logic fix can be made in
+metal only. The function, the pins, the outline, the keep-out and the
+supplies are those of 1.1. Each group holds 21 cells: two inverters, two
+NAND2, two NOR2, an AOI21, an OAI21, an AOI22, a MUX2, an XOR2, an XNOR2, a
+strong buffer, two scan flops with reset, and the tie cells that hold every
+input (``doc/spec.rst``, Spare cells). The groups were put into the released
+routed databases, the 1.0 tile (22 groups, 462 cells) and the 1.1 top (21
+groups, 441 cells), on sites that fill had taken, with no released cell
+moved or resized and the tie nets as the only new nets
+(``runs/spare_1_2.rst``). Every row point lies within 160 um of a group in
+the tile and within 290 um at the top. The 1.2 top takes the 1.2 tile's
+GDS, netlist, parasitics and timing views; the tile's LEF is the same file
+as 1.0's.
+
+Releases 1.0 and 1.1 are still built and signed off: ``make signoff``
+builds 1.0 from the unchanged sources, the 1.1 ECO on it and the 1.2 spares
+on both, and signs off all five (tile and top of 1.0, top of 1.1, tile and
+top of 1.2) with the project's checks on each. The release run
+(``runs/release_1_2.rst``) ran ``make signoff`` as one command from a clean
+checkout of ``5f70758`` with an empty build folder: SIGNOFF PASS on all
+five, the 1.2 levels with their ``frozen`` tables (pins, pin order,
+outline, placement, logic and clock tree kept) and the 1.2 top's levels
+check on the 1.2 tile's run, and all 63 steps passed in 145 minutes.
+``make handoff`` then built the 1.2 views of both levels with their spare
+maps (30 files, clean manifest of ``5f70758``). Later commits change only
+a test script's input, documents, run records and pictures. A dry run of
+``.ci/run`` in a fresh clone of ``d2c0c9a`` with an empty ``HOME`` passed
+18 of 18 steps in 54 minutes, the 1.2 steps 96 s of it
+(``runs/release_1_2.rst``).
+
+.. image:: ../doc/img/inari_trg_spare.png
+   :width: 600
+
+The routed 1.2 top with its spare cells highlighted (green), drawn from the
+release build: groups along the SRAM logic row, which also serves the tile
+band above the upper SRAM row, in the feeder strip and up the east band.
+``doc/img/trg_tile_spare.png`` shows the tile's 22 groups.
+
+Release 1.2 targets
+-------------------
+
+Figures are from the release 1.2 run. Timing is sign-off's, setup at the
+slow corner and hold at the fast corner in the functional mode; both modes
+at every corner are in ``runs/release_1_2.rst``.
+
+==================================  ==============  ==================  ========================================
+Target                              Required        Measured            Run
+==================================  ==============  ==================  ========================================
+Sign-off, 1.0 tile / 1.0 top /      SIGNOFF PASS    PASS x 5            release 1.2 run, ``5f70758``
+1.1 top / 1.2 tile / 1.2 top
+1.2 tile setup / hold               >= 0            +0.232 / +0.082 ns  release 1.2 run (slack); 1.0: +0.223 /
+                                                                        +0.082
+1.2 top setup / hold                >= 0            +0.229 / +0.057 ns  release 1.2 run (slack); 1.1: +0.231 /
+                                                                        +0.057
+Flat setup / hold, 1.2 top and      >= 0            +0.171 / +0.083 ns  spare_flat_timing
+tiles
+Released cells moved / resized      0 / 0           0 / 0, both levels  release 1.2 run (frozen, goals)
+Cells added, tile / top             plan: 462 /     462 / 441           release 1.2 run (goals)
+                                    441
+Logic and clock tree against the    kept            kept, spare flops   release 1.2 run (frozen)
+released DEF                                        excepted (44 / 42)
+Reach, tile / top                   160 / 290 um    157.4 / 288.9 um    spare maps
+Pins, pin order, outline            as 1.0          equal               release 1.2 run (frozen,
+                                                                        spare_pin_table)
+Keep-out, 1.2 top's DEF, LEF, GDS   nothing in the  0 cells, 0 shapes   spare_floorplan_inari_trg
+                                    corner
+Tile LEF (size, pins,               as 1.0          the same file       spare_tile_lef
+obstructions)
+Die area, tile / top                <= 696,300 /    696,289 /           release 1.2 run (goals)
+                                    4,115,300 um2   4,115,223 um2
+Trigger latency, 1.2 netlists       <= 48 cycles    35                  spare_netlist_latency, sign-off bench
+Readout of one event                3,072 cycles    3,072               release 1.2 run (bench)
+Samples per cycle per channel       2               2                   release 1.2 run (bench)
+Scan, 1.2 levels                    every           15,810 flops on 8   ``spare_scan_`` steps
+                                    functional      chains; 218 spare
+                                    flop            flops listed off
+Static IR drop, tile / top          1.0% / 1.5%     0.11% / 0.11%       release 1.2 run (ir)
+Power, 1.2 tile / top (typical)     -               47.69 / 215.12 mW   release 1.2 run (power)
+Strict antennas, 1.2 tile / top     0 markers       0 / 0               ``spare_strict_antenna_`` steps
+==================================  ==============  ==================  ========================================
