@@ -33,7 +33,7 @@
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "inari_trg_tb",
-    "files": ["build/release_1_0/src/tb/inari_trg_bench_pkg.sv", "tb/inari_trg_tb.sv"],
+    "files": ["build/release_1_0/src/tb/inari_trg_bench_pkg.sv", "build/release_1_0/src/tb/inari_trg_tb.sv"],
     "inc": ["build/release_1_0/src/tb"],
     "data": [],
     "seconds": 40,
