@@ -8,14 +8,16 @@ STAGES       := synth floorplan place stitch cts groute route eco finish
 
 include tools/tools.mk
 
-# Sources: rtl/ and tb/ hold release 1.3. Each released build reads its
+# Sources: rtl/ and tb/ hold release 1.4. Each released build reads its
 # own sources, which make derives from them by taking the patches of eco/
-# out again, newest first: the bench's +revision change, then 1.3, then 1.1.
+# out again, newest first: 1.4, the bench's +revision change, then 1.3, then 1.1.
 RTL_SOURCES  := $(sort $(wildcard rtl/*.sv))
 TB_SOURCES   := $(sort $(wildcard tb/*))
+FIX_PATCH    := eco/release_1_4.patch
 BENCH_PATCH  := eco/bench_revision.patch
 METAL_PATCH  := eco/release_1_3.patch
 SRC_1_0      := $(BUILD)/release_1_0/src
+FIX_SRC      := $(BUILD)/fix/src
 
 # Release 1.1: the ECO top's build, from the patch and the released top
 ECO_PATCH := eco/release_1_1.patch
@@ -283,19 +285,21 @@ inari_trg-views-flat: trg_tile-final inari_trg-final scripts/clock_insertion.tcl
 # top's changed mask layers. The SDC of each mode and the netlist with supply
 # pins come from a router session each.
 HANDOFF := $(BUILD)/handoff
-RELEASE := 1.3
+RELEASE := 1.4
 handoff: trg_tile_spare-final trg_tile_spare-abstract trg_tile_spare-map \
-  inari_trg_metal-final inari_trg_metal-abstract inari_trg_metal-map inari_trg_metal-layers
+  inari_trg_fix-final inari_trg_fix-abstract inari_trg_fix-map inari_trg_fix-layers
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/trg_tile $(HANDOFF)/inari_trg
 	MODE=func HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run_as,trg_tile_spare,scripts/handoff.tcl,handoff_func,trg_tile)
 	MODE=shift HANDOFF_DIR=$(HANDOFF)/trg_tile $(call pnr_run_as,trg_tile_spare,scripts/handoff.tcl,handoff_shift,trg_tile)
-	MODE=func HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,$(METAL),scripts/handoff.tcl,handoff_func,inari_trg)
-	MODE=shift HANDOFF_DIR=$(HANDOFF)/inari_trg $(call pnr_run_as,$(METAL),scripts/handoff.tcl,handoff_shift,inari_trg)
+	FIX_STAGE=scripts/handoff.tcl MODE=func HANDOFF_DIR=$(HANDOFF)/inari_trg \
+	  $(call pnr_run_as,$(FIX),flow/fix/stage.tcl,handoff_func,inari_trg)
+	FIX_STAGE=scripts/handoff.tcl MODE=shift HANDOFF_DIR=$(HANDOFF)/inari_trg \
+	  $(call pnr_run_as,$(FIX),flow/fix/stage.tcl,handoff_shift,inari_trg)
 	LEVEL=trg_tile TILE_BUILD=$(TILE_SPARE) OUT_DIR=$(HANDOFF)/trg_tile python3 scripts/pin_table.py
-	LEVEL=inari_trg TOP_BUILD=$(METAL_DIR) OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
-	BUILD=$(BUILD) TILE_BUILD_NAME=trg_tile_spare TOP_BUILD_NAME=$(METAL) RELEASE=$(RELEASE) TILE_RELEASE=1.2 \
-	  HANDOFF_FILES="trg_tile_spare_map.csv=trg_tile_spare/spare_map.csv inari_trg_spare_map.csv=$(METAL)/spare_map.csv \
-	  inari_trg_gds_layers.csv=$(METAL)/gds_layers.csv" bash scripts/handoff.sh
+	LEVEL=inari_trg TOP_BUILD=$(FIX_DIR) OUT_DIR=$(HANDOFF)/inari_trg python3 scripts/pin_table.py
+	BUILD=$(BUILD) TILE_BUILD_NAME=trg_tile_spare TOP_BUILD_NAME=$(FIX) RELEASE=$(RELEASE) TILE_RELEASE=1.2 \
+	  HANDOFF_FILES="trg_tile_spare_map.csv=trg_tile_spare/spare_map.csv inari_trg_spare_map.csv=$(FIX)/spare_map.csv \
+	  inari_trg_gds_layers.csv=$(FIX)/gds_layers.csv inari_trg_fall.rpt=$(FIX)/fall.slow.rpt" bash scripts/handoff.sh
 
 .PHONY: ci signoff flow-gate handoff trg_tile-views inari_trg-views inari_trg-views-flat test-scan-check mutant-equiv check-floorplan test-check-floorplan images test-loop-report inari_trg-abstract density fill-trial
 
@@ -304,9 +308,10 @@ handoff: trg_tile_spare-final trg_tile_spare-abstract trg_tile_spare-map \
 # A patch that no longer takes out exactly stops the build.
 unpatch = patch -p1 -R -s -F 0 --no-backup-if-mismatch -d $(1) < $(2)
 
-$(SRC_1_0)/.derived: $(BENCH_PATCH) $(METAL_PATCH) $(ECO_PATCH) $(RTL_SOURCES) $(TB_SOURCES)
+$(SRC_1_0)/.derived: $(FIX_PATCH) $(BENCH_PATCH) $(METAL_PATCH) $(ECO_PATCH) $(RTL_SOURCES) $(TB_SOURCES)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r rtl tb $(@D)/
+	$(call unpatch,$(@D),$(FIX_PATCH))
 	$(call unpatch,$(@D),$(BENCH_PATCH))
 	$(call unpatch,$(@D),$(METAL_PATCH))
 	$(call unpatch,$(@D),$(ECO_PATCH))
@@ -318,9 +323,10 @@ $(BUILD)/trg_tile/.synth.sha $(BUILD)/inari_trg/.synth.sha: | $(SRC_1_0)/.derive
 # ECO on the released top's routed database. The flow's final stage and GDS
 # merge then run on the ECO's folder.
 
-$(ECO_SRC)/.patched: $(BENCH_PATCH) $(METAL_PATCH) $(RTL_SOURCES) $(TB_SOURCES)
+$(ECO_SRC)/.patched: $(FIX_PATCH) $(BENCH_PATCH) $(METAL_PATCH) $(RTL_SOURCES) $(TB_SOURCES)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
+	$(call unpatch,$(ECO_SRC),$(FIX_PATCH))
 	$(call unpatch,$(ECO_SRC),$(BENCH_PATCH))
 	$(call unpatch,$(ECO_SRC),$(METAL_PATCH))
 	touch $@
@@ -566,15 +572,16 @@ METAL_REACH := 246
 PYTHON_EXE  ?= python3
 METAL_CELLS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_4
 
-$(METAL_SRC)/.patched: $(RTL_SOURCES) $(TB_SOURCES)
+$(METAL_SRC)/.patched: $(FIX_PATCH) $(RTL_SOURCES) $(TB_SOURCES)
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
 	cp -r rtl tb $(METAL_SRC)/
+	$(call unpatch,$(METAL_SRC),$(FIX_PATCH))
 	touch $@
 metal-src: $(METAL_SRC)/.patched
 
 # Derived sources against the checksums of the release 1.3 run's copies
 SOURCE_SUMS := digests/sources.sha256
-release-sources: $(SRC_1_0)/.derived $(ECO_SRC)/.patched $(METAL_SRC)/.patched
+release-sources: $(SRC_1_0)/.derived $(ECO_SRC)/.patched $(METAL_SRC)/.patched $(FIX_SRC)/.patched
 source-check: release-sources
 	sha256sum --strict -c $(SOURCE_SUMS)
 .PHONY: release-sources source-check
@@ -590,8 +597,14 @@ digest-check:
 # Generated file: the bench's change since the merge commit, with its header
 MERGE_COMMIT := b493ef8
 bench-revision-patch:
-	{ sed -n '/^#/p' $(BENCH_PATCH); git diff $(MERGE_COMMIT) -- tb/; } > $(BENCH_PATCH).new && mv $(BENCH_PATCH).new $(BENCH_PATCH)
+	{ sed -n '/^#/p' $(BENCH_PATCH); git diff $(MERGE_COMMIT) $(FIX_BASE_COMMIT) -- tb/; } > $(BENCH_PATCH).new && mv $(BENCH_PATCH).new $(BENCH_PATCH)
 .PHONY: bench-revision-patch
+
+# Generated file: the 1.4 change of rtl/ and tb/ since the 1.3 sources
+FIX_BASE_COMMIT := 59b98a4
+release-1-4-patch:
+	{ sed -n '/^#/p' $(FIX_PATCH); git diff $(FIX_BASE_COMMIT) -- rtl/ tb/; } > $(FIX_PATCH).new && mv $(FIX_PATCH).new $(FIX_PATCH)
+.PHONY: release-1-4-patch
 
 # Generated file: checksums of the released builds' sources, from a release
 # run's checkout and build folder
@@ -772,3 +785,125 @@ $(HELD)-layers: $(HELD_DIR)/gds_layers.csv
 $(HELD)-paths: $(HELD_PATHS)
 	@head -q -n 4 $(HELD_PATHS)
 .PHONY: $(HELD)-route $(HELD)-final $(HELD)-map $(HELD)-layers $(HELD)-paths
+
+# Release 1.4: a core reset withdraws a status read's acknowledge. A
+# functional ECO on the routed 1.3 top: scripts/fix_patch.py writes the
+# patch, flow/fix/patch.tcl places it, the 1.1 ECO's stages route and repair
+# it, and the flow's final stage and GDS merge follow (doc/spec.rst, Resets).
+FIX       := inari_trg_fix
+FIX_DIR   := $(BUILD)/$(FIX)
+FIX_START := $(METAL_DIR)
+
+$(FIX_SRC)/.patched: $(RTL_SOURCES) $(TB_SOURCES)
+	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)
+	cp -r rtl tb $(FIX_SRC)/
+	touch $@
+fix-src: $(FIX_SRC)/.patched
+
+RTL_$(FIX)              := $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(RTL_SOURCES))
+SYNTH_RESETS_$(FIX)     := $(SYNTH_RESETS_inari_trg)
+SYNTH_BLACKBOXES_$(FIX) := $(SYNTH_BLACKBOXES_inari_trg)
+VIEWS_$(FIX)            := $(VIEWS_inari_trg)
+LEF_FILES_$(FIX)        := $(LEF_FILES_inari_trg_spare)
+GDS_FILES_$(FIX)        := $(GDS_FILES_inari_trg_spare)
+$(RTL_$(FIX)): $(FIX_SRC)/.patched
+
+fix_synth_inputs  = $(RTL_$(FIX)) $(SYNTH_SCRIPT) $(wildcard constraints/inari_trg/*.sdc) $(VIEWS_inari_trg)
+fix_stage_inputs  = $(eco_stage_inputs) $(wildcard constraints/inari_trg_fix/*.sdc) flow/fix/stage.tcl
+fix_patch_inputs  = $(fix_stage_inputs) flow/fix/patch.tcl
+fix_route_inputs  = $(fix_stage_inputs) flow/eco/route.tcl
+fix_repair_inputs = $(fix_stage_inputs) flow/eco/repair.tcl
+fix_finish_inputs = $(fix_stage_inputs) flow/scripts/finish.tcl $(wildcard flow/inari_trg/finish_*.tcl) \
+                    scripts/loop_report.tcl scripts/clock_report.tcl
+define fix_stamp
+$(FIX_DIR)/.$(1).sha: FORCE | $(FIX_SRC)/.patched $(VIEWS_inari_trg)
+	@mkdir -p $$(@D)
+	@sha256sum $$(fix_$(1)_inputs) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach stage,synth patch route repair finish,$(eval $(call fix_stamp,$(stage))))
+
+$(FIX_DIR)/1_synth.v: $(FIX_DIR)/.synth.sha
+	$(call synth_run_as,$(FIX),inari_trg)
+
+# The patch, from the 1.3 top's netlist
+FIX_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+            $(BUILD)/trg_tile/trg_tile.lef
+$(FIX_DIR)/eco_patch.tcl: $(FIX_DIR)/1_synth.v $(FIX_START)/6_final.v $(FIX_START)/metal_assign.txt \
+    scripts/fix_patch.py scripts/eco_patch.py
+	python3 scripts/fix_patch.py $(FIX_START)/6_final.v $(FIX_DIR)/1_synth.v $(FIX_START)/metal_assign.txt \
+	  $@ $(FIX_LEFS) > $(FIX_DIR)/eco_patch.log || { cat $(FIX_DIR)/eco_patch.log; rm -f $@; exit 1; }
+	@cat $(FIX_DIR)/eco_patch.log
+
+$(FIX_DIR)/7_1_patch.odb: private PNR_ENV = ECO_START=$(FIX_START)/6_final.odb ECO_START_GUIDES=$(FIX_START)/9_1_connect.guide
+$(FIX_DIR)/7_1_patch.odb: $(FIX_DIR)/eco_patch.tcl $(FIX_START)/6_final.odb $(FIX_DIR)/.patch.sha
+	$(call pnr_run_as,$(FIX),flow/fix/patch.tcl,7_1_patch,inari_trg)
+$(FIX_DIR)/7_2_route.odb: private PNR_ENV = FIX_STAGE=flow/eco/route.tcl
+$(FIX_DIR)/7_2_route.odb: $(FIX_DIR)/7_1_patch.odb $(FIX_DIR)/.route.sha
+	$(call pnr_run_as,$(FIX),flow/fix/stage.tcl,7_2_route,inari_trg)
+$(FIX_DIR)/5_3_eco.odb: private PNR_ENV = FIX_STAGE=flow/eco/repair.tcl
+$(FIX_DIR)/5_3_eco.odb: $(FIX_DIR)/7_2_route.odb $(FIX_DIR)/.repair.sha
+	$(call pnr_run_as,$(FIX),flow/fix/stage.tcl,7_3_repair,inari_trg)
+$(FIX_DIR)/6_final.odb: private PNR_ENV = FIX_STAGE=flow/scripts/finish.tcl
+$(FIX_DIR)/6_final.odb: $(FIX_DIR)/5_3_eco.odb $(FIX_DIR)/.finish.sha
+	$(call pnr_run_as,$(FIX),flow/fix/stage.tcl,6_final,inari_trg)
+$(FIX_DIR)/6_final.gds: $(FIX_DIR)/6_final.odb scripts/gds_merge.py $(filter $(BUILD)/%,$(GDS_FILES_$(FIX)))
+	$(call gds_merge,$(FIX))
+
+# The start's spare list, which the scan and four-state checks read beside
+# the netlist
+$(FIX_DIR)/spare_cells.txt: $(FIX_START)/spare_cells.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Spare map after the fix: the 1.3 fix's spares stay in use, two of them
+# rewired
+$(FIX_DIR)/spare_map.csv: $(FIX_DIR)/6_final.odb $(METAL_START)/spare_groups.txt scripts/spare_plan.py flow/spare/mix.txt
+	python3 scripts/spare_plan.py map $(FIX_DIR)/6_final.def --lef $(SPARE_LEFS_inari_trg) --level inari_trg \
+	  --keepout $(SPARE_KEEPOUT_inari_trg) --reach $(SPARE_REACH_inari_trg) --mix flow/spare/mix.txt \
+	  --groups $$(grep -vc '^#' $(METAL_START)/spare_groups.txt) --out $@ > $(FIX_DIR)/spare_map.log \
+	  || { cat $(FIX_DIR)/spare_map.log; rm -f $@; exit 1; }
+	@grep -v '^  ' $(FIX_DIR)/spare_map.log
+
+# Changed masks against 1.3
+$(FIX_DIR)/gds_layers.csv: $(FIX_DIR)/6_final.gds $(FIX_START)/6_final.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(FIX_START)/6_final.gds $(FIX_DIR)/6_final.gds --csv $@ --functional \
+	  > $(FIX_DIR)/gds_layers.log 2>&1 || { cat $(FIX_DIR)/gds_layers.log; rm -f $@; exit 1; }
+	@cat $(FIX_DIR)/gds_layers.log
+
+# Fall of a withdrawn cfg_ack after rst_core_n, one session a corner
+FIX_FALL := $(foreach c,slow fast,$(FIX_DIR)/fall.$(c).rpt)
+$(FIX_DIR)/fall.%.rpt: $(FIX_DIR)/6_final.odb flow/fix/fall.tcl
+	CORNERS=$* FALL_DB=$< FALL_REPORT=$@ $(call pnr_run_as,$(FIX),flow/fix/fall.tcl,fall.$*,inari_trg)
+$(FIX)-fall: $(FIX_FALL)
+	@head -q -n 1 $(FIX_FALL)
+
+$(FIX)-synth: $(FIX_DIR)/1_synth.v
+$(FIX)-patch: $(FIX_DIR)/7_1_patch.odb
+$(FIX)-route: $(FIX_DIR)/7_2_route.odb
+$(FIX)-repair: $(FIX_DIR)/5_3_eco.odb
+$(FIX)-final: $(FIX_DIR)/6_final.odb $(FIX_DIR)/6_final.gds $(FIX_DIR)/1_synth.v $(FIX_DIR)/spare_cells.txt
+$(FIX)-layers: $(FIX_DIR)/gds_layers.csv
+$(FIX)-map: $(FIX_DIR)/spare_map.csv
+.PHONY: fix-src $(FIX)-synth $(FIX)-patch $(FIX)-route $(FIX)-repair $(FIX)-final $(FIX)-layers $(FIX)-fall $(FIX)-map
+
+# The 1.4 top's views, one session a corner
+FIX_VIEWS := $(FIX_DIR)/inari_trg.lef $(foreach c,slow typ fast,$(FIX_DIR)/inari_trg_$(c).lib)
+$(FIX_DIR)/inari_trg.lef $(FIX_DIR)/inari_trg_slow.lib &: $(FIX_DIR)/6_final.odb flow/scripts/abstract.tcl flow/fix/stage.tcl
+	$(call pnr_run_as,$(FIX),flow/fix/stage.tcl,abstract_slow,inari_trg)
+$(FIX_DIR)/inari_trg_typ.lib: $(FIX_DIR)/6_final.odb flow/scripts/abstract.tcl flow/fix/stage.tcl
+	$(call pnr_run_as,$(FIX),flow/fix/stage.tcl,abstract_typ,inari_trg)
+$(FIX_DIR)/inari_trg_fast.lib: $(FIX_DIR)/6_final.odb flow/scripts/abstract.tcl flow/fix/stage.tcl
+	$(call pnr_run_as,$(FIX),flow/fix/stage.tcl,abstract_fast,inari_trg)
+$(FIX_DIR)/inari_trg_slow.lib $(FIX_DIR)/inari_trg.lef: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=slow FIX_STAGE=flow/scripts/abstract.tcl
+$(FIX_DIR)/inari_trg_typ.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=typ FIX_STAGE=flow/scripts/abstract.tcl
+$(FIX_DIR)/inari_trg_fast.lib: private PNR_ENV = ABSTRACT_SOURCE=6_final CORNERS=fast FIX_STAGE=flow/scripts/abstract.tcl
+$(FIX)-abstract: $(FIX_VIEWS)
+.PHONY: $(FIX)-abstract
+
+# Picture of the register-block corner of the 1.4 top, added cells highlighted
+doc/img/inari_trg_fix.png: $(FIX_DIR)/6_final.odb flow/eco/image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(FIX_DIR) TILE_DIR=$(BUILD)/trg_tile IMAGE_WIDTH=500 \
+	  IMAGE=$(FIX_DIR)/fix.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -threads $(THREADS) flow/eco/image.tcl > $(FIX_DIR)/fix_image.log 2>&1
+	convert $(FIX_DIR)/fix.png -colors 32 PNG8:$@

@@ -248,21 +248,24 @@ passes.
        of ``resets``.
    * - R11-7
      - ``rst_core_n`` during a status read
-     - Three outcomes, depending on timing. The read waits and returns a new
-       snapshot. Or ``cfg_ack`` follows one or two ``clk_cfg`` edges after
-       the reset asserts, with data from the cleared snapshot. Or a reset at
-       the capture edge returns a torn value, which may be metastable and is
-       now 32 bits wide at ``HIT_TIME``. The last two complete a transfer
-       while the core is in reset. 1.0 behaves the same and the interface
-       lists the case as order free. The requirements forbid a transfer
-       while the logic behind the port is in reset, and the question is
-       whether that applies to its completion.
+     - A core reset withdraws a status read's acknowledge at once, through
+       ``u_cfg_core_reset`` and the top's gate on ``cfg_ack``, also one that
+       the register block took from a stale acknowledge of the core. The
+       read then completes only once the core has left reset and answered,
+       with a snapshot taken after the reset. A read whose transfer edge
+       came before the assertion returns the snapshot from before it.
+       ``cfg_rdata`` is not gated, so a reset that meets a transfer edge
+       cannot tear the data, and no reset reaches the ``clk_cfg`` side's
+       logic other than through its own synchronizer (specification,
+       Resets).
      - question
-     - Bench ``hit_time`` for the first outcome (a ``HIT_TIME`` read issued
-       during a core reset returns 0). Open: no run asserts the core reset
-       in each cycle of the status handshake, and no reset-domain crossing
-       check covers the asynchronous clear from the snapshot to
-       ``cfg_rdata``.
+     - Closed. Bench ``handshake_resets``, its last part: each status
+       register read with
+       ``rst_core_n`` asserted in each ``clk_core`` cycle from the status
+       request to the transfer, at the minimum length and longer. It fails
+       on a ``cfg_ack`` while the core is in reset or on a value that no
+       snapshot held. Not simulated: a reset within the fall delay of a
+       transfer edge, which zero-delay simulation cannot show.
    * - R11-8
      - ``rst_cfg_n`` alone, in and outside a read
      - Core registers keep their values. A cut read gets no ``cfg_ack``,
@@ -833,3 +836,109 @@ also runs on the routed 1.3 netlist (gatesim).
      - minor
      - Specification (reference model sentence) and the integration
        notes, Release 1.3.
+
+Release 1.4
+===========
+
+Release 1.4 (a core reset withdraws a status read's acknowledge) was
+reviewed on the requirements, the changed sections of the specification and
+the interface description, and the RTL change, with worked cases simulated
+on the top. The review read a first version of the change, which cleared the
+``clk_cfg`` side's acknowledge synchronizer with the core's reset and gated
+``cfg_rdata`` as well. R14-2 and R14-3 led to the released version, and
+R14-10 came from the bench on a later version. Sign-off
+checks are those of ``signoff/inari_trg_fix.toml``, and ``fix_`` steps are
+those of the sign-off list in ``scripts/checks.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 36 8 34
+
+   * - ID
+     - Case
+     - Finding
+     - Severity
+     - Covered by
+   * - R14-1
+     - A shadow write held behind a commit, core reset after the
+       ``clk_cfg`` side has taken the acknowledge
+     - The held write completes during the core reset (as in 1.3). The
+       first text said that every request held behind a commit waits for
+       the core.
+     - minor
+     - Text corrected (specification, Resets; interface description,
+       Resets at the ports): a request held behind a commit waits while the
+       handshake is under way, and a shadow write does not need the core.
+       Open: no bench case asserts the core reset in each cycle of the
+       acknowledge phase of a commit with a held write.
+   * - R14-2
+     - Core reset within a setup window of a ``clk_cfg`` edge
+     - Clearing the acknowledge synchronizer with the core's reset made a
+       reset-domain crossing into ``commit_busy``, the clock-gate enables
+       and ``cfg_ack`` itself, which the port's gate does not cover.
+     - defect
+     - Fixed: the synchronizer is reset with the ``clk_cfg`` side only, as
+       in 1.3, and the core's reset reaches the ``clk_cfg`` side only
+       through ``u_cfg_core_reset`` and the gate on ``cfg_ack``. Sign-off
+       crossings check.
+   * - R14-3
+     - Core reset just before a transfer edge
+     - With ``cfg_rdata`` gated, its 32 bits fall at different times, so a
+       master could capture ``cfg_ack`` high with a torn value.
+     - defect
+     - Fixed: ``cfg_rdata`` is not gated and keeps the value of a snapshot
+       until the next edge. Only ``cfg_ack`` falls asynchronously, and its
+       delay from ``rst_core_n`` is given in the interface description.
+       Not simulated: a reset within that delay of a transfer edge.
+   * - R14-4
+     - Withdrawn answer and the two-edge tail
+     - The request is accepted again two edges after the withdrawn
+       acknowledge, and exactly one transfer takes place per read.
+     - fine
+     - Bench ``handshake_resets``, its status reads across a core reset.
+   * - R14-5
+     - Both handshakes across each reset and both together
+     - No stale request is raised against a high acknowledge, and no
+       acknowledge is lost.
+     - fine
+     - Bench ``resets`` and ``handshake_resets``.
+   * - R14-6
+     - Accesses that do not need the core
+     - A non-status acknowledge needs ``request_valid``, which excludes
+       ``status_wait``, so ``status_answer`` is low with it and the gate
+       never acts on it.
+     - fine
+     - Bench ``registers``.
+   * - R14-7
+     - The new ``clk_core`` to ``clk_cfg`` crossing
+     - The clears of ``u_cfg_core_reset`` had no bound, so timing picked
+       an arbitrary edge pair for recovery and removal.
+     - minor
+     - ``constraints/inari_trg_fix/core_reset.sdc`` bounds them like the
+       other crossings and drops the removal check, with the reason.
+       Sign-off timing.
+   * - R14-8
+     - Paths from the reset pin to ``cfg_ack``
+     - In shift, the bypass of ``u_cfg_core_reset`` makes a path from
+       ``rst_core_n`` to ``cfg_ack``, and in every mode the core reset
+       reaches ``cfg_ack`` through asynchronous clears.
+     - question
+     - Both are false paths with their reason in the same file. The fall
+       delay is measured on the routed layout.
+   * - R14-9
+     - Scan, ``test_mode`` and unknowns after reset
+     - The four new flops are scan flops on a chain of their clock, and
+       the port outputs are known from the first edge in reset.
+     - fine
+     - ``fix_scan_database``, ``fix_scan_shift``, ``fix_xcheck_netlist``.
+   * - R14-10
+     - Core reset of 4 cycles, 1.4 ns after the third ``clk_cfg`` edge of
+       a status read (found by the bench)
+     - With the gate opened by ``cfg_core_rst_n`` itself, the read ended
+       at its usual sixth edge on the acknowledge from before the reset,
+       one edge after the core had left reset, with the cleared snapshot.
+     - defect
+     - Fixed: the gate opens one edge later (``core_ready``), after the
+       last edge at which a stale acknowledge can end the read. Bench
+       ``handshake_resets``, which fails on a transfer before the third
+       ``clk_cfg`` edge after the core leaves reset.

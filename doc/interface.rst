@@ -4,7 +4,7 @@ Inari-TRG interface
 
 This is what an integrator and a testbench see at the ports of ``inari_trg``
 and ``trg_tile``. Behaviour behind the ports is in the specification. It
-describes release 1.3, whose sources are ``rtl/`` and ``tb/``; the ports are
+describes release 1.4, whose sources are ``rtl/`` and ``tb/``; the ports are
 the same in every release, and the registers that differ are listed under
 ``REVISION`` below.
 
@@ -62,15 +62,16 @@ outputs just before the next edge.
 ``rd_data``, ``rd_valid``, ``rd_first``, ``rd_ready``
     A word moves at each edge at which ``rd_valid`` and ``rd_ready`` are
     both high, with ``rd_ready`` sampled at that edge. While ``rd_valid``
-    is high and ``rd_ready`` low, ``rd_data`` and ``rd_first`` hold. The
-    next word may be offered right after the edge that moved the previous
-    one. ``rd_first`` is high with word 0 of every event and never
-    otherwise. An event is 3,072 words, channel 0 first, and with
-    ``rd_ready`` held high they move at 3,072 consecutive edges. The first
-    word is offered at most 64 cycles after edge ``t_trig + PTC``. A core
-    reset can cut an event short. The receiver then discards the unfinished
-    event when it sees the next ``rd_first``. ``rd_data`` is known whenever
-    ``rd_valid`` is high, and is of no meaning while it is low.
+    is high and ``rd_ready`` low, ``rd_valid``, ``rd_data`` and
+    ``rd_first`` hold. The next word may be offered right after the edge
+    that moved the previous one. ``rd_first`` is high with word 0 of every
+    event and never otherwise. An event is 3,072 words, channel 0 first,
+    and with ``rd_ready`` held high they move at 3,072 consecutive edges.
+    The first word is offered at most 64 cycles after edge
+    ``t_trig + PTC``. A core reset can cut an event short. The receiver
+    then discards the unfinished event when it sees the next ``rd_first``.
+    ``rd_data`` is known whenever ``rd_valid`` is high, and is of no
+    meaning while it is low.
 
 Word format of the readout
 --------------------------
@@ -106,7 +107,7 @@ test_mode   in   1               static, bypasses the synchronizer
 smp_in      in   24              {odd, even}
 coef_in     in   16 x SECTIONS   section s (0-based) at [16s+15:16s] = {A2, A1}
 thr_in      in   24              threshold on the 16-sample sum
-apply_in    in   1               one-cycle pulse, tags the pair beside it
+apply_in    in   1               tags the pair beside it
 trig_local  out  1
 scan_en     in   1
 scan_in     in   4
@@ -118,12 +119,15 @@ The tile's boundary registers sample ``smp_in``, ``coef_in``, ``thr_in`` and
 at *T*, and its ``trig_local`` is at the output after edge
 ``T + 3*SECTIONS + 17``. ``apply_in`` high at edge *T* tags the pair sampled
 at the same edge, and the new set is taken from ``coef_in`` and ``thr_in``.
-The driver must hold both buses stable from two edges before the apply edge
+``apply_in`` may be high at consecutive edges, and each tags its pair. The
+driver must hold both buses stable from two edges before the apply edge
 until ``3*SECTIONS + 18`` edges after it, and may change them at any other
 time. After ``rst_core_n`` the tile runs with zero coefficients and the
 threshold at 16,777,215, so ``trig_local`` stays low until the first apply.
-The section and tile vector files in ``tests/cases`` follow these rules, and
-their headers give the line format.
+The tile's first pair after reset is the one sampled at the second edge
+after ``rst_core_n`` rises (the first in ``test_mode``). The section and
+tile vector files in ``tests/cases`` follow these rules, and their headers
+give the line format.
 
 Register port
 =============
@@ -132,7 +136,9 @@ A transfer completes at each ``clk_cfg`` edge at which ``cfg_req`` and
 ``cfg_ack`` are both high. The master holds ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata`` from the cycle it raises ``cfg_req`` until that edge.
 ``cfg_ack`` is high for one cycle at a time and only while ``cfg_req`` is
-high. ``cfg_rdata`` is valid with ``cfg_ack`` on a read and zero otherwise.
+high. ``cfg_rdata`` is valid with ``cfg_ack`` on a read and zero otherwise,
+except in the cycle of a status read's answer that a core reset withdrew
+(Resets at the ports).
 The master may keep ``cfg_req`` high after a transfer, and the next request
 then starts in the following cycle.
 
@@ -144,11 +150,14 @@ or presents the next request, and ``cfg_ack`` is low again after that edge. A
 read is the same with ``cfg_we`` low, and ``cfg_rdata`` is sampled at the
 transfer edge.
 
-The number of cycles to ``cfg_ack`` is not fixed. Shadow registers, ``ID``
-and unmapped addresses answer in a few cycles. ``COMMIT`` and the status
-registers go through the handshakes below. With the core out of reset, a
-status read or a request held behind a commit is answered within 32
-``clk_cfg`` cycles, which a testbench may use as its time-out.
+The number of cycles to ``cfg_ack`` is not fixed. A request that does not wait
+completes at the third ``clk_cfg`` edge after it is presented, that is after
+``cfg_req`` rises or after the previous transfer edge when ``cfg_req`` stays
+high. While the ``rst_cfg_n`` synchronizer releases, this can be up to two
+edges later. Status reads and requests held behind a commit go through the
+handshakes below. With the core out of reset, a status read or a request held
+behind a commit is answered within 32 ``clk_cfg`` cycles, which a testbench
+may use as its time-out.
 
 Commit as seen at the port
 --------------------------
@@ -157,15 +166,19 @@ A write of 1 to ``COMMIT[0]`` completes like any write and raises the commit
 request. From then on every further shadow write and ``COMMIT`` write, and
 every status read, is held (no ``cfg_ack``) until the commit handshake is
 idle again. Reads of shadow registers, ``ID``, ``REVISION``, ``COMMIT``
-and unmapped addresses do not wait. A write of 0 to ``COMMIT[0]`` does nothing.
+and unmapped addresses do not wait. A write of 0 to ``COMMIT[0]`` starts no
+commit, and waits like any ``COMMIT`` write while a commit is in flight.
 
 The set that a commit applies is the shadow contents at the ``COMMIT``
-transfer, since no shadow write can land after it until the handshake is
-idle. The apply edge is not visible at the ports. It follows the ``COMMIT``
-transfer by the request synchronizer, the load into staging and the
-three-cycle check, about ten ``clk_core`` cycles, and then the coincidence
-takes ``3*SECTIONS + 18`` more. A testbench that compares the data path
-bit for bit across a commit takes the apply edge from the tiles' ``apply_in``.
+transfer, since no shadow write can land after it until the handshake is idle.
+The apply edge is not visible at the ports. It follows the ``COMMIT`` transfer
+through the request synchronizer, the load into staging and the three-cycle
+check, at the sixth ``clk_core`` edge after the first one that follows the
+transfer, or the seventh when the request synchronizer takes an extra edge.
+For a commit served when the core leaves reset, the count starts at *t1*, the
+first edge at which the core is out of reset. The coincidence then takes
+``3*SECTIONS + 18`` more. A testbench that compares the data path bit for bit
+across a commit takes the apply edge from the tiles' ``apply_in``.
 
 Addresses are word addresses. An unmapped address is acknowledged, a write to
 it is ignored and a read returns zero. Reserved bits read zero.
@@ -177,8 +190,9 @@ Register map
 Address            Name          Acc.  Reset       Fields
 =================  ============  ====  ==========  ==========================================
 0x0000             ID            RO    0x545247nn  [7:0] SECTIONS, [31:8] 0x545247
-0x0001             CONTROL       RW    0x00000000  [0] TRIG_EN, [7:4] CH_MASK,
-                                                   [9:8] VOTE_K - 1, [19:16] WINDOW - 1
+0x0001             CONTROL       RW    0x00000000  [0] TRIG_EN, [7:4] CH_MASK (bit 4 + c
+                                                   for channel c), [9:8] VOTE_K - 1,
+                                                   [19:16] WINDOW - 1
 0x0002             POSTTRIG      RW    0x00000000  [9:0] PTC
 0x0003             COMMIT        WO    \-          write [0] = 1 starts a commit; reads 0
 0x0004             STATUS        RO    0x00000000  [1:0] ring state (0 fill, 1 ready,
@@ -190,7 +204,7 @@ Address            Name          Acc.  Reset       Fields
                                                    the last accepted hit's vote rose
 0x0008             HIT_CHANNELS  RO    0x00000000  [3:0] enabled channels stretched high
                                                    in that vote, bit c for channel c
-0x0009             REVISION      RO    0x00000103  [7:0] MINOR, [15:8] MAJOR of the release
+0x0009             REVISION      RO    0x00000104  [7:0] MINOR, [15:8] MAJOR of the release
 0x0010 + c         ALIGN         RW    0x00000000  [1:0] ALIGN_c
 0x0014 + c         DELAY         RW    0x00000000  [4:0] DELAY_c
 0x0018 + c         THR           RW    0x00FFFFFF  [23:0] THR_c
@@ -261,8 +275,8 @@ reads 0 after 65,536 hits, and a reset between the third and fourth read
 would then go unseen, which is why a set with ``EVENTS = 0`` is discarded.
 The next hit gives a usable set.
 
-``REVISION`` holds the release of the layout: ``MAJOR`` 1 and ``MINOR`` 3
-at release 1.3, so 0x00000103. It is a constant, served at once like ``ID``,
+``REVISION`` holds the release of the layout: ``MAJOR`` 1 and ``MINOR`` 4
+at release 1.4, so 0x00000104. It is a constant, served at once like ``ID``,
 also while a commit or a status read is in flight and while the core is in
 reset, and a commit or status handshake that is not yet idle does not
 hold it. ``REVISION`` is decoded on all 16 address bits, so no other
@@ -272,20 +286,23 @@ differs from 0x0009 in a bit of [15:4] reads what the map gives there
 unmapped). A write to 0x0009 is acknowledged and ignored. ``MAJOR`` and
 ``MINOR`` are binary, so a release 1.10 would read 0x0000010A. A later
 release that changes the layout gives ``REVISION`` its own number, for
-example 0x00000104.
+example 0x00000105.
 
 Software tells the releases apart as follows. ``ID`` is the same in every
 release.
 
-=======  ===============  ==========================  =================
-Release  ``REVISION``     ``HIT_CHANNELS`` after a    Difference seen
-                          first accepted hit          by software
-=======  ===============  ==========================  =================
+=======  ===============  ==========================  ====================================
+Release  ``REVISION``     ``HIT_CHANNELS`` after a    Difference seen by software
+                          first accepted hit
+=======  ===============  ==========================  ====================================
 1.0      0 (unmapped)     0 (unmapped)                \-
 1.1      0 (unmapped)     not 0                       hit registers
 1.2      0 (unmapped)     not 0                       none
 1.3      0x00000103       not 0                       ``REVISION``
-=======  ===============  ==========================  =================
+1.4      0x00000104       not 0                       ``REVISION``, and the register port
+                                                      across a core reset, which a driver
+                                                      does not see in normal use
+=======  ===============  ==========================  ====================================
 
 A driver reads ``REVISION`` first. A value other than 0 is the release.
 With 0, the chip is 1.0, 1.1 or 1.2, and ``HIT_CHANNELS`` tells 1.0 from
@@ -311,10 +328,20 @@ Port                        While ``rst_core_n`` is asserted
 ``rd_valid``, ``rd_first``  Low
 ``smp_data``                Ignored
 Register port               Shadow accesses and ``COMMIT`` writes complete.
-                            The commit is served when the core leaves
-                            reset, and status reads and held requests
-                            wait with ``cfg_ack`` low
+                            Status reads wait with ``cfg_ack`` low until
+                            the core has left reset and answered, and
+                            requests held behind a commit wait while its
+                            handshake is under way (Requests that meet)
 ==========================  ================================================
+
+A status read's ``cfg_ack`` that is high when ``rst_core_n`` is asserted
+falls at once, and the read is served again after the reset. ``cfg_rdata``
+keeps the withdrawn value until the next ``clk_cfg`` edge. The fall is
+asynchronous and comes up to 6.4 ns after the assertion at the slow corner
+(2.4 ns at the fast corner, ``make inari_trg_fix-fall``). A reset asserted
+that close before a transfer edge can stop the transfer or let it through
+with the values from before the reset, and a master that samples
+``cfg_ack`` in that window must allow for a metastable sample.
 
 While ``rst_cfg_n`` is asserted ``cfg_ack`` and ``cfg_rdata`` are low and the
 core keeps running on its active set. Each reset is held for at least four
@@ -337,8 +364,8 @@ while a commit is in flight
 Write to ID, REVISION, another RO register  Acknowledged at once and ignored
 or an unmapped address while a commit is
 in flight
-Any access needing the core while           Held until the core leaves reset
-``rst_core_n`` is asserted
+Any access needing the core while           Held until the core has left reset and
+``rst_core_n`` is asserted                  answered
 Shadow write in the same cycle as a         Cannot happen: one request at a time
 commit
 Shadow write before COMMIT                  Part of that commit's set
@@ -347,11 +374,20 @@ Second COMMIT after the first is idle       A new set with a new tag. The first
                                             set is in force from its own tag on
 ``rst_cfg_n`` during a commit, before       Commit dropped whole, the active set
 the core's three-cycle check                stays old
-``rst_cfg_n`` during a commit, after the    Commit completes with the staged set,
-check                                       the core drops its acknowledge
-``rst_core_n`` during a commit              Active set reset to the safe values.
-                                            A request still high when the core
-                                            leaves reset is served as a new commit
+``rst_cfg_n`` during a commit, after the    Commit completes with the staged set.
+check                                       The core raises no acknowledge for it,
+                                            or drops one already raised
+``rst_core_n`` during a commit              Active set reset to the safe values. A
+                                            request still high when the core
+                                            leaves reset is served as a new commit.
+                                            If the ``clk_cfg`` side already holds
+                                            the acknowledge from before the reset,
+                                            it ends the handshake while the core
+                                            serves the request anew. Requests held
+                                            behind the commit can then be answered
+                                            before that commit's coincidence load,
+                                            and a status read can still show the
+                                            safe set
 Status snapshot in the cycle of an          Order free: the snapshot holds the
 accepted hit                                previous hit's ``HIT_TIME`` and
                                             ``HIT_CHANNELS`` with the old
@@ -368,12 +404,19 @@ an accepted hit between them                different hits. Software reads
                                             take its snapshot, the hit registers
                                             are unchanged, and the next read takes
                                             a new snapshot
-``rst_core_n`` during a status read         Order free: the values from before the
-                                            reset, or those after it (hit registers
-                                            0). The snapshot clears asynchronously,
-                                            so a reset asserted at the ``clk_cfg``
-                                            edge that takes the read data can
-                                            return a mix of the two
+``rst_core_n`` during a status read         No transfer while the core is in reset.
+                                            A read whose transfer edge comes before
+                                            the assertion returns values from
+                                            before the reset, and any other
+                                            completes with a snapshot taken after
+                                            it (counters and hit registers as after
+                                            reset, ``HIT_TIME`` and
+                                            ``HIT_CHANNELS`` 0). An answer already
+                                            raised is withdrawn: ``cfg_ack`` falls
+                                            at once, the master keeps ``cfg_req``
+                                            high, and two edges later the port
+                                            serves the same request again as a new
+                                            status read
 Commit whose coincidence load meets a hit   The hit is judged with the old set,
 at the same edge                            the load acts from the next edge
 Commit during post-trigger or readout       Applied at its tag. The event keeps

@@ -15,7 +15,7 @@ hardened once and placed four times. ``inari_trg`` holds the feeder, the ring
 buffers, the coincidence, the readout and the register block. The kit is IHP
 SG13G2. Timing figures are at the slow corner (1.08 V, 125 C) unless stated.
 
-This document describes release 1.3, which is what ``rtl/`` and ``tb/``
+This document describes release 1.4, which is what ``rtl/`` and ``tb/``
 hold. Release 1.1 adds two read-only registers to the register block,
 ``HIT_TIME`` and ``HIT_CHANNELS``, which keep the time and the voting
 channels of the last accepted hit (Hit time and channels). Release 1.0 (tag
@@ -23,18 +23,20 @@ channels of the last accepted hit (Hit time and channels). Release 1.0 (tag
 spare cells to both levels and changes no function (Spare cells). Release
 1.3 adds the read-only ``REVISION`` register (Revision), made from spare
 cells of the 1.2 top by a change of metal and vias only (Metal-only fix).
+Release 1.4 makes the register port wait for the core across a core reset
+(Resets), and ``REVISION`` reads 0x00000104.
 
-Releases 1.1 and 1.3 were made as ECOs on routed layouts, each from a patch
-to the sources that ``eco/`` keeps (``release_1_1.patch``,
-``release_1_3.patch``). Both patches are now merged into ``rtl/`` and
-``tb/``. Each released build still reads its own sources, which make
-derives from the merged ones by taking the patches out again, newest
-first: the 1.3 copy is ``rtl/`` as it is, the 1.1 copy lacks the 1.3 patch
-and the 1.0 copy lacks both. ``digests/sources.sha256`` holds the checksums
-of these copies from the release 1.3 run, and ``make source-check``
-compares them. The testbench takes the ``REVISION`` value that the build
-must return from ``+revision`` (0x00000103 here), and a run without it
-stops at time 0.
+Releases 1.1 and 1.3 were made as ECOs on routed layouts, each from a patch to
+the sources that ``eco/`` keeps (``release_1_1.patch``,
+``release_1_3.patch``). Both patches are now merged into ``rtl/`` and ``tb/``.
+Each released build still reads its own sources, which make derives from the
+merged ones by taking the patches out again, newest first: the 1.3 copy lacks
+the 1.4 change (``release_1_4.patch``), the 1.1 copy the 1.3 patch as well,
+and the 1.0 copy all three. ``digests/sources.sha256`` holds the checksums of
+these copies from the release 1.3 run, and ``make source-check`` compares
+them. The testbench takes the ``REVISION`` value that the build must return
+from ``+revision`` (0x00000104 for ``rtl/`` and ``tb/`` as they are,
+0x00000103 for the 1.3 copy), and a run without it stops at time 0.
 
 The reference model in ``model/`` implements every formula below bit for bit,
 except the cycle count and the hit registers of release 1.1 and
@@ -137,8 +139,9 @@ Let Y[n] be the last section's output. The 31-tap Hilbert transformer gives
 
     Q[n] = sat16((sum over k = 1, 3, ..., 15 of H_k * (Y[n-k] - Y[n+k]) + 2048) >> 12)
 
-with the fixed Q.12 coefficients below (2 / (pi k) with a Hamming window,
-rounded). The in-phase word is I[n] = Y[n].
+with the fixed Q.12 coefficients below (2 / (pi k) times the 33-point Hamming
+window 0.54 + 0.46 cos(2 pi k / 32), rounded). The in-phase word is I[n] =
+Y[n].
 
 ===  ====  ===  ===  ===  ===  ===  ===  ===
 k    1     3    5    7    9    11   13   15
@@ -457,6 +460,11 @@ post-trigger   An accepted hit is waiting for its last ``PTC`` pairs,
 readout (3)    The ring is frozen and the event is being read out
 =============  ==========================================================
 
+A snapshot at edge *t* shows the state in which a hit at edge *t* is judged.
+That is post-trigger from ``t_trig + 1`` to ``t_trig + PTC + 1``, readout
+from ``t_trig + PTC + 2`` to the edge that moves the event's last word, and
+fill or ready from the edge after that.
+
 Hits in the fill, post-trigger and readout states are refused.
 
 Readout
@@ -473,11 +481,11 @@ The first word is offered (``rd_valid`` high) at most 64 cycles after edge
 output. The exact delay is left to the design.
 
 A word is transferred at each edge at which ``rd_valid`` and ``rd_ready`` are
-both high. While ``rd_valid`` is high and ``rd_ready`` low, ``rd_data`` and
-``rd_first`` hold. ``rd_first`` is high with the first word of each event
-only. A receiver that sees ``rd_first`` discards any unfinished event. With
-``rd_ready`` held high the event takes exactly 3,072 cycles from its first
-word to its last, so ``rd_valid`` never drops inside an event while
+both high. While ``rd_valid`` is high and ``rd_ready`` low, ``rd_valid``,
+``rd_data`` and ``rd_first`` hold. ``rd_first`` is high with the first word of
+each event only. A receiver that sees ``rd_first`` discards any unfinished
+event. With ``rd_ready`` held high the event takes exactly 3,072 cycles from
+its first word to its last, so ``rd_valid`` never drops inside an event while
 ``rd_ready`` is high. After the last word the ring is re-armed and
 ``rd_valid`` is low until the next event.
 
@@ -503,12 +511,15 @@ Commit handshake
    synchronized request is still high. Otherwise the staging set is dropped.
 4. After ``apply_in`` the core waits until the coincidence has loaded the set
    (``3*SECTIONS + 18`` cycles), then raises its acknowledge. A dropped commit
-   acknowledges at once.
+   acknowledges at once. If the request fell while the tag was in flight (a
+   ``clk_cfg`` reset), the core raises no acknowledge and is idle after the
+   coincidence load.
 5. The ``clk_cfg`` side drops its request on the synchronized acknowledge, and
    the core drops the acknowledge on the synchronized low request.
 
-The core loads staging only on a rising request seen while its own
-acknowledge is low, so no second commit can overwrite staging while a tag is
+The core loads staging only when it is idle. It returns to idle when it sees
+the request low after its acknowledge, or at the end of a flight whose
+request fell. No second commit can therefore overwrite staging while a tag is
 in flight, also after a ``clk_cfg`` reset.
 
 Status
@@ -534,26 +545,35 @@ Revision
 --------
 
 ``REVISION`` (0x0009) returns the release of the layout, ``MAJOR`` in bits
-[15:8] and ``MINOR`` in bits [7:0], 0x00000103 at release 1.3. It is a
-constant of the read-data decode, read at once like ``ID``, and needs no
-snapshot. Releases 1.0 to 1.2 read 0 there. Since the register is made in
-metal from spare gates, the read-data registers ``cfg_rdata[0]``,
-``cfg_rdata[1]`` and ``cfg_rdata[8]`` are the only registers whose next
-state changes. Each gains the term "read accepted at 0x0009", which is
-exactly
+[15:8] and ``MINOR`` in bits [7:0], 0x00000103 at release 1.3 and 0x00000104
+at release 1.4. It is a constant of the read-data decode, read at once like
+``ID``, and needs no snapshot. Releases 1.0 to 1.2 read 0 there. Each set
+bit of the value is a read-data register whose next state has the term "read
+accepted at 0x0009": ``cfg_rdata[0]``, ``[1]`` and ``[8]`` at 1.3, where the
+term is made in metal from spare gates, and ``cfg_rdata[2]`` and ``[8]`` at
+1.4, where the ECO takes it off bits 0 and 1 and adds it to bit 2. The term
+is exactly
 
 ``request_q & ~cfg_ack & ~ack_delayed & ~status_wait & ~write_q & (address_q == 16'h0009)``
 
-so a read is accepted as for ``ID``: a request that is not the tail of the
-last one (the two edges after an acknowledge), no status read waiting, and
-no write.
+with ``cfg_ack`` the register block's own acknowledge register, ahead of the
+top's gate (Resets), so a read is accepted as for ``ID``: a request that is not the tail of the
+last one (the two edges after an acknowledge), no status read waiting, and no
+write.
 
 Resets
 ======
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. ``test_mode`` bypasses the synchronizers.
-Every flip-flop has a reset. SRAM contents are not reset.
+synchronizer in its own domain: ``u_core_reset`` on ``clk_core``,
+``u_cfg_reset`` on ``clk_cfg`` and one in each tile. A third synchronizer in
+the top, ``u_cfg_core_reset`` on ``clk_cfg``, gives the register block its
+view of the core's reset (``cfg_core_rst_n``). Its input is the core's
+synchronized reset (``core_rst_n``), so it is asserted at once with a core
+reset and released at the second ``clk_cfg`` edge after the core has left
+reset. ``test_mode``
+bypasses all the synchronizers. Every flip-flop has a reset. SRAM contents
+are not reset.
 
 ``rst_core_n`` alone clears the feeder, the tiles, the coincidence, the ring
 control, the readout, the staging and active sets and the core side of both
@@ -561,11 +581,68 @@ handshakes. ``rd_valid``, ``rd_first`` and ``trig_out`` are low and samples
 are ignored while it is asserted. The active set becomes zero coefficients,
 maximum thresholds, zero alignments and delays, ``WINDOW = 1``,
 ``VOTE_K = 1``, ``CH_MASK = 0``, ``TRIG_EN = 0`` and ``PTC = 0``, so the
-trigger is disarmed until the next commit. A commit request that is high when
-the core leaves reset is served then, as a new commit. The reset also clears
-the cycle count, ``HIT_TIME``, ``HIT_CHANNELS`` and the snapshot. The count
-restarts with 1 at the first edge out of reset, and both hit registers read 0
-until the first hit accepted after that, which needs a commit first.
+trigger is disarmed until the next commit. The reset also clears the cycle
+count, ``HIT_TIME``, ``HIT_CHANNELS`` and the snapshot. The count restarts
+with 1 at the first edge out of reset, and both hit registers read 0 until
+the first hit accepted after that, which needs a commit first.
+
+Each tile leaves reset through its own synchronizer, one edge before or
+after the top at most. The boxcar sums of a tile's first eight pairs after a
+core reset can therefore include one zero pair's envelope more or less than
+the reference model gives. That envelope is not zero, because the Q taps of
+a zero pair already see the first samples.
+
+The ``clk_cfg`` side keeps its commit and status requests through a core
+reset, and the core serves a request that is still high when it leaves reset
+anew:
+
+* a status request with a new snapshot, taken after the reset, so the
+  counters and hit registers read as after reset (``HIT_TIME`` and
+  ``HIT_CHANNELS`` 0),
+* a commit request with a full new commit: the stage load from the shadow
+  registers, the check, the apply, the flight, the coincidence load and the
+  acknowledge.
+
+The acknowledge synchronizer on the ``clk_cfg`` side is reset with that side
+only, so an acknowledge that the core raised before the reset can still
+arrive in the two ``clk_cfg`` edges after it. A status read that the register
+block completes on it is withdrawn at the port, as below. A commit handshake
+that ends on it stays ended: the core raised it after the commit's
+coincidence load or for a dropped commit, and the reset returns the active set to the safe values as any core reset does.
+If the core still sees the request when it leaves reset, it serves it anew
+while the ``clk_cfg`` side has already ended the handshake, so requests held
+behind the commit can be answered before that commit's coincidence load, and
+a status read can still show the safe set. A commit whose acknowledge had not
+been raised ends only on the acknowledge of the new commit.
+
+A core reset withdraws a status read's answer at once. The top gates
+``cfg_ack`` with ``core_ready | ~status_answer``. ``core_ready`` is a flop
+on ``clk_cfg`` that ``cfg_core_rst_n`` clears and that sets one edge after
+it is released, so the gate is shut from the assertion of ``rst_core_n``
+until the third ``clk_cfg`` edge after the core has left reset. An
+acknowledge from before the reset can end a read in the register block up
+to the third ``clk_cfg`` edge after the assertion, and always while the gate
+is shut. ``status_answer`` is ``status_wait`` delayed by one edge, so it is
+high with every ``cfg_ack`` that answers a status read and low with every
+other. If
+``rst_core_n`` is asserted after such a ``cfg_ack`` has risen but before the
+transfer edge, ``cfg_ack`` falls at once and no transfer takes place. The
+master keeps ``cfg_req`` high, and two edges later the port serves the same
+request again as a new status read, which waits for the core. ``cfg_rdata``
+is not gated. It keeps the withdrawn value until the next edge and is zero
+after it, so a reset that meets a transfer edge can stop the transfer or let
+it through, but never tears the read data. The withdrawal is asynchronous and
+has no timing requirement (``constraints/inari_trg_fix``), and the delay
+from ``rst_core_n`` to ``cfg_ack`` is given in the interface description
+(Resets at the ports).
+
+From the assertion of ``rst_core_n`` until the core has left reset and
+answered, status reads thus wait with ``cfg_ack`` low. A status read
+completes with a snapshot taken before the reset if its transfer edge came
+before the assertion, and with one taken after the reset otherwise. Shadow
+accesses and ``COMMIT`` writes do not need the core and complete during a
+core reset, and so does a request held behind a commit whose handshake ends
+on an acknowledge from before the reset.
 
 ``rst_cfg_n`` alone clears the register port, the shadow registers (to the
 same safe values) and the ``clk_cfg`` side of both handshakes. The core keeps
@@ -573,10 +650,8 @@ running on its active set. The cycle count, ``HIT_TIME``, ``HIT_CHANNELS`` and
 the snapshot are core registers and keep their values, and a status read after
 the reset returns them through a new snapshot. ``cfg_ack`` is low while it is
 asserted. A commit whose request is dropped before step 3 is not applied. One
-that has passed step 3 completes, and its acknowledge is dropped by the core.
-
-A register access, commit or status read that needs the core waits, with
-``cfg_ack`` low, while the core is in reset.
+that has passed step 3 completes, and the core raises no acknowledge for it,
+or drops one already raised.
 
 Minimum reset length
 --------------------
@@ -591,9 +666,10 @@ themselves.
     clocks arrive with the tree's skew. Four cycles hold every synchronizer
     through at least two of its own edges with the pin low, so each one
     clears as a full-width asynchronous clear with margin at both corners.
-    The core side of both handshakes clears at once, and the ``clk_cfg``
-    side needs no notice of it, because a request that is still high when
-    the core leaves reset is served as a new one.
+    The core side of both handshakes clears at once. The register port
+    learns of the reset through the asynchronous assertion of
+    ``u_cfg_core_reset``, so no ``clk_cfg`` edge has to occur during the
+    reset, which can be shorter than one ``clk_cfg`` cycle.
 
 ``rst_cfg_n``, 4 ``clk_cfg`` cycles (160 ns)
     The reset drops the commit and snapshot requests. The core needs up to
@@ -616,23 +692,26 @@ func      6.667 ns    40 ns       ``scan_en = 0``, ``test_mode = 0``
 shift     40 ns       40 ns       ``scan_en = 1``, ``test_mode = 1``
 ========  ==========  ==========  =====================================
 
-The clocks are asynchronous. Setup uncertainty is 0.2 ns and hold
-uncertainty 0.05 ns on every clock in both modes. There are no divided or
-generated clocks.
+The clocks are asynchronous. Setup uncertainty is 0.2 ns and hold uncertainty
+0.05 ns on every clock in both modes. There are no divided or generated
+clocks. ``clk_cfg`` may stop while ``cfg_req`` is low. The core runs on, and a
+commit handshake under way completes when ``clk_cfg`` runs again.
 
-Every crossing between the clocks is in the register block: the commit and
-snapshot requests and acknowledges through two-flop synchronizers, and the
-shadow, staging and snapshot words as qualified buses that are stable while
-the other side loads them. ``clk_core`` reaches the eight SRAM macros about
-1 ns ahead of the registers around them, which gives the one-cycle read
+Every crossing between the clocks is in the register block and the reset
+synchronizers beside it: the commit and snapshot requests and acknowledges
+through two-flop synchronizers, the core's reset through ``u_cfg_core_reset``,
+and the shadow, staging and snapshot words as qualified buses that are stable
+while the other side loads them. ``clk_core`` reaches the eight SRAM macros
+about 1 ns ahead of the registers around them, which gives the one-cycle read
 capture about 1 ns more margin and covers the macros' data input hold (about
 1.1 ns at the slow corner) with little or no delay padding. The read is
-captured in one cycle with no timing exception. Clock gates (behind a
-wrapper, with ``scan_en`` as test enable) are placed only on registers that
-load rarely: coefficients, shadow, staging and snapshot registers, ring write
-gathering and the readout. The filters run every cycle and are not gated. Scan is full: four chains in a tile, eight at the top's
-pins, each of two tile chains and a segment of top flip-flops, with a lockup
-latch wherever a chain changes clock.
+captured in one cycle with no timing exception. Clock gates (behind a wrapper,
+with ``scan_en`` as test enable) are placed only on registers that load
+rarely: coefficients, shadow, staging and snapshot registers, ring write
+gathering and the readout. The filters run every cycle and are not gated. Scan
+is full: four chains in a tile, eight at the top's pins, each of two tile
+chains and a segment of top flip-flops, with a lockup latch wherever a chain
+changes clock.
 
 Floorplan
 =========
@@ -991,63 +1070,68 @@ The self-checking top-level testbench runs on RTL and on the routed netlist.
 Each bench run below compares the ports with the reference model, cycle by
 cycle for ``trig_out`` and word by word for the readout.
 
-======================  =====================================================
-Bench run               Covers
-======================  =====================================================
-``latency``             One even-sample impulse of 2,047 on a ready ring at
-                        the configuration of Trigger latency, each channel
-                        in turn. Reports ``FIGURE trigger_latency``
-``workload``            Sustained random traffic on all channels with
-                        commits of random sets (delays, windows, votes,
-                        masks, alignments, post-trigger counts of both
-                        parities) and events checked pair by pair. Reports
-                        ``FIGURE samples_per_cycle`` and gives the activity
-                        for power
-``readout``             One event with ``rd_ready`` held high, 3,072 words
-                        in 3,072 cycles. Reports ``FIGURE readout_cycles``
-``backpressure``        Events read with random ``rd_ready``, data and
-                        ``rd_first`` holding while it is low, hits while
-                        frozen counted
-``commit_sweep``        An impulse swept from 40 cycles before to 40 after
-                        the apply, commits during a constant level and
-                        during random traffic, bit-exact at the tagged pair
-``pole_tone``           A tone at the pole frequency (113 MHz) for
-                        a1 = 91/64, a2 = 63/64, output level against the
-                        model. Random bursts and steady tones with the
-                        threshold at the model's sum and one below it, and
-                        impulses and short bursts whose trigger turns on
-                        one word at a rounding boundary of a section or of
-                        the Hilbert transformer, ties included
-``fill_rearm``          Hits around the acceptance boundary after a core
-                        reset and after re-arms at several ``PTC``, a vote
-                        already high when the ring becomes ready, and a core
-                        reset during a readout followed by ``rd_first``
-``resets``              Each reset alone at its minimum length in traffic,
-                        an access in the first cycle after each, a commit
-                        across a core reset, both resets together and
-                        overlapping at random lengths
-``handshake_resets``    A ``clk_cfg`` reset in each core cycle of a commit
-                        and of a status read with the active set all old or
-                        all new, a commit after a partial configuration, and
-                        back-to-back commits over traffic
-``registers``           Reset values, every field, unmapped addresses,
-                        writes to read-only registers and ``COMMIT`` without
-                        bit 0, and the safe values after a ``clk_cfg`` reset
-``warmup``              A commit written during a long core reset, and per
-                        channel a burst from the first cycle after it, with
-                        the threshold at the tagged pair's boxcar sum. Words
-                        before the first pair after reset must count as zero
-``hit_time`` (1.1)      Accepted hits over random VOTE_K, WINDOW, CH_MASK,
-                        ALIGN_c and DELAY_c, each with HIT_TIME equal to the
-                        count at the triggering pair's capture plus
-                        23 + 3*SECTIONS + ALIGN_c + DELAY_c and HIT_CHANNELS
-                        equal to the enabled channels stretched high when
-                        the vote rose. Refused hits and a hit with TRIG_EN
-                        off leave both unchanged. Reads in each ring state
-                        and racing a hit, each reset alone, hits at counts
-                        0xFFFF and 0x10000, and a WINDOW change that acts
-                        only from the coincidence load
-======================  =====================================================
+============================  =====================================================
+Bench run                     Covers
+============================  =====================================================
+``latency``                   One even-sample impulse of 2,047 on a ready ring at
+                              the configuration of Trigger latency, each channel
+                              in turn. Reports ``FIGURE trigger_latency``
+``workload``                  Sustained random traffic on all channels with
+                              commits of random sets (delays, windows, votes,
+                              masks, alignments, post-trigger counts of both
+                              parities) and events checked pair by pair. Reports
+                              ``FIGURE samples_per_cycle`` and gives the activity
+                              for power
+``readout``                   One event with ``rd_ready`` held high, 3,072 words
+                              in 3,072 cycles. Reports ``FIGURE readout_cycles``
+``backpressure``              Events read with random ``rd_ready``, data and
+                              ``rd_first`` holding while it is low, hits while
+                              frozen counted
+``commit_sweep``              An impulse swept from 40 cycles before to 40 after
+                              the apply, commits during a constant level and
+                              during random traffic, bit-exact at the tagged pair
+``pole_tone``                 A tone at the pole frequency (113 MHz) for
+                              a1 = 91/64, a2 = 63/64, output level against the
+                              model. Random bursts and steady tones with the
+                              threshold at the model's sum and one below it, and
+                              impulses and short bursts whose trigger turns on
+                              one word at a rounding boundary of a section or of
+                              the Hilbert transformer, ties included
+``fill_rearm``                Hits around the acceptance boundary after a core
+                              reset and after re-arms at several ``PTC``, a vote
+                              already high when the ring becomes ready, and a core
+                              reset during a readout followed by ``rd_first``
+``resets``                    Each reset alone at its minimum length in traffic,
+                              an access in the first cycle after each, a commit
+                              across a core reset, both resets together and
+                              overlapping at random lengths
+``handshake_resets``          A ``clk_cfg`` reset in each core cycle of a commit
+                              and of a status read with the active set all old or
+                              all new, a commit after a partial configuration, and
+                              back-to-back commits over traffic. Then each status
+                              register read with ``rst_core_n`` asserted in each
+                              ``clk_core`` cycle from the status request to the
+                              transfer, at the minimum length and longer, which
+                              fails on a ``cfg_ack`` while the core is in reset
+                              or on a value that no snapshot held
+``registers``                 Reset values, every field, unmapped addresses,
+                              writes to read-only registers and ``COMMIT`` without
+                              bit 0, and the safe values after a ``clk_cfg`` reset
+``warmup``                    A commit written during a long core reset, and per
+                              channel a burst from the first cycle after it, with
+                              the threshold at the tagged pair's boxcar sum. Words
+                              before the first pair after reset must count as zero
+``hit_time`` (1.1)            Accepted hits over random VOTE_K, WINDOW, CH_MASK,
+                              ALIGN_c and DELAY_c, each with HIT_TIME equal to the
+                              count at the triggering pair's capture plus
+                              23 + 3*SECTIONS + ALIGN_c + DELAY_c and HIT_CHANNELS
+                              equal to the enabled channels stretched high when
+                              the vote rose. Refused hits and a hit with TRIG_EN
+                              off leave both unchanged. Reads in each ring state
+                              and racing a hit, each reset alone, hits at counts
+                              0xFFFF and 0x10000, and a WINDOW change that acts
+                              only from the coincidence load
+============================  =====================================================
 
 The project's own scripts cover what the bench does not: a shift simulation
 of mixed patterns through all eight top chains in both clock domains, and a

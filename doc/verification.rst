@@ -428,6 +428,62 @@ filler moved by a site and passing a Metal3 shape, and
 stage stops on any change of a cell's name, master, place or orientation.
 The 1.2 top's checks run on the 1.3 top as ``metal_`` steps.
 
+Status reads across a core reset
+================================
+
+The ``handshake_resets`` bench run ends with status reads across a core
+reset, from a fresh start after its own cases (``+test=status_core_reset``
+runs them alone). They check that a status read is never answered while
+the core is in reset. Each status register (0x0004 to 0x0008) is read with
+``rst_core_n`` asserted in each ``clk_core`` cycle from the request's
+``clk_cfg`` edge to one cycle past the transfer edge of an undisturbed read
+(37 cycles, since the read takes 6 ``clk_cfg`` cycles), held for 15 cycles
+and for the minimum of 4, so 370 reads in all. Before each read a commit
+arms the trigger again, and one hit accepted and one refused on channel 0
+move all five registers off their reset values. A normal read of the
+register just before gives the value from before the reset. Both edges of
+the reset are kept at least 0.6 ns from every clock edge, because a tie with
+a ``clk_cfg`` edge races the port's monitor in Verilator. The run's master
+samples ``cfg_ack`` 0.2 ns before each rising edge, since a reset after the
+falling edge withdraws an acknowledge that the bench's usual monitor has
+already seen there.
+
+The run fails when:
+
+* ``cfg_ack`` is high at a ``clk_cfg`` edge between the assertion of
+  ``rst_core_n`` and the core's first edge out of reset, or is not low
+  0.2 ns after the assertion,
+* ``cfg_rdata`` is not zero outside a read's acknowledge, except up to the
+  next ``clk_cfg`` edge after an acknowledge that a core reset withdrew (the
+  port's monitor, interface description, Register port),
+* a read transferred before the assertion returns anything but the value
+  read just before, or one transferred after it anything but the value after
+  reset (0 in all five registers),
+* a read transferred after the assertion completes before the third
+  ``clk_cfg`` edge after the core has left reset. The acknowledge of a new
+  snapshot crosses a two-flop synchronizer, and a cleared snapshot reads the
+  same as a new one, so only this timing tells them apart,
+* a read is not completed within 32 ``clk_cfg`` cycles of the core leaving
+  reset.
+
+================  ==============  ==================================================
+Sources           ``+revision``   ``handshake_resets`` in the simulator
+================  ==============  ==================================================
+1.4 (``rtl/``)    00000104        pass, 370 reads: 13 transferred before the reset
+                                  and 357 after it, 59 of these with ``cfg_ack``
+                                  withdrawn by the reset; the longest read ends 7
+                                  ``clk_cfg`` cycles after the core left reset
+1.3               00000103        fail, ``cfg_ack high at the falling clk_cfg edge
+                                  25015 while the core is in reset (read of
+                                  00000004, ...)``
+================  ==============  ==================================================
+
+The values after a core reset are all 0, so a cleared snapshot and a new one
+differ in timing only. The run uses one seed, one point in each ``clk_core``
+cycle and no commit in flight, and resets within 0.6 ns of a ``clk_cfg``
+edge are not run. No case holds a shadow write behind a commit whose
+acknowledge a core reset meets (design review, R14-1).
+
 Merged sources and release digests
 ==================================
 

@@ -27,6 +27,11 @@ module inari_trg (
 
   logic                   core_rst_n;
   logic                   cfg_rst_n;
+  logic                   cfg_core_rst_n;
+  logic                   core_ready;
+  logic                   regs_ack;
+  logic                   status_answer;
+  logic                   answer_valid;
 
   logic                   commit_request;
   logic                   commit_acknowledge;
@@ -101,6 +106,34 @@ module inari_trg (
     .rst_out_n (cfg_rst_n)
   );
 
+  // The core's reset on clk_cfg: asserted with it, released two edges after it
+  trg_reset_sync u_cfg_core_reset (
+    .clk       (clk_cfg),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (cfg_core_rst_n)
+  );
+
+  // A core reset withdraws a status read's acknowledge at once, also one
+  // that the register block took from the core before the reset. The master
+  // keeps the request, and the register block serves it again once the core
+  // has left reset. cfg_rdata is not gated, so a reset at a transfer edge
+  // can never tear the read data.
+  //
+  // An acknowledge from before the reset can end a read up to the third
+  // clk_cfg edge after the reset's assertion, so the gate opens one edge
+  // after u_cfg_core_reset releases, never before that edge.
+  always_ff @(posedge clk_cfg or negedge cfg_core_rst_n) begin
+    if (!cfg_core_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  assign answer_valid = core_ready | ~status_answer;
+  assign cfg_ack      = regs_ack & answer_valid;
+
   // Register block
   trg_regs #(
     .SECTIONS (SECTIONS)
@@ -112,8 +145,9 @@ module inari_trg (
     .cfg_we             (cfg_we),
     .cfg_addr           (cfg_addr),
     .cfg_wdata          (cfg_wdata),
-    .cfg_ack            (cfg_ack),
+    .cfg_ack            (regs_ack),
     .cfg_rdata          (cfg_rdata),
+    .status_answer      (status_answer),
     .commit_request     (commit_request),
     .commit_acknowledge (commit_acknowledge),
     .status_request     (status_request),

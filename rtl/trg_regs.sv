@@ -1,6 +1,7 @@
 // Register port, shadow registers and the clk_cfg side of both handshakes
 //
-// The port's inputs and outputs are registered. Writes land in shadow
+// The port's inputs and outputs are registered; the top withdraws a status
+// read's answer on a core reset (status_answer). Writes land in shadow
 // registers, which reset to safe values. A write of 1 to COMMIT completes at
 // once and raises the commit request, which falls on the core's acknowledge.
 // Shadow writes, commits and status reads then wait until the commit handshake
@@ -18,6 +19,7 @@ module trg_regs #(
   input  logic [31:0]            cfg_wdata,
   output logic                   cfg_ack,
   output logic [31:0]            cfg_rdata,
+  output logic                   status_answer,
   output logic                   commit_request,
   input  logic                   commit_acknowledge,
   output logic                   status_request,
@@ -48,7 +50,7 @@ module trg_regs #(
   localparam logic [15:0] ADDR_HIT_TIME  = 16'h0007;
   localparam logic [15:0] ADDR_HIT_CHAN  = 16'h0008;
   localparam logic [15:0] ADDR_REVISION  = 16'h0009;
-  localparam logic [31:0] REVISION       = 32'h0000_0103;
+  localparam logic [31:0] REVISION       = 32'h0000_0104;
 
 
   logic        request_q;
@@ -144,12 +146,15 @@ module trg_regs #(
       commit_pending <= 1'b0;
       commit_request <= 1'b0;
       status_request <= 1'b0;
+      status_answer  <= 1'b0;
       cfg_ack        <= 1'b0;
       cfg_rdata      <= '0;
       ack_delayed    <= 1'b0;
     end else begin
       cfg_ack     <= ack_next;
       cfg_rdata   <= rdata_next;
+      // High with every cfg_ack that answers a status read
+      status_answer <= status_wait;
       ack_delayed <= cfg_ack;
       // The request rises at the edge that transfers the COMMIT write, so a
       // clk_cfg reset during the acknowledge cycle leaves no commit behind

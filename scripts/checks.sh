@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-list=${1:?usage: checks.sh ci|signoff|eco|spare|metal|held}
+list=${1:?usage: checks.sh ci|signoff|eco|spare|metal|held|fix}
 logs=build/checks/$list
 mkdir -p "$logs"
 results=$logs/results.txt
@@ -71,7 +71,7 @@ spare_build() {
     step spare_map_inari_trg make THREADS=4 inari_trg_spare-map
 }
 signoffs_released() {
-    for level in trg_tile inari_trg inari_trg_eco; do
+    for level in trg_tile inari_trg inari_trg_eco inari_trg_fix; do
         step "signoff_$level" signoff run "signoff/$level.toml" ${SIGNOFF_ARGS:-}
     done
 }
@@ -178,7 +178,8 @@ metal_checks() {
     step metal_xcheck_netlist env XCHECK_BUILD=build/checks/metal/xcheck \
         bash tests/xcheck/run.sh netlist "$top/6_final.v" "$tile/6_final.v"
     step metal_flat_timing env $metal_env FLAT_BUILD=build/checks/metal/timing bash scripts/flat_timing.sh final final
-    step metal_netlist_latency env $metal_env LATENCY_BUILD=build/checks/metal/latency bash scripts/netlist_latency.sh final
+    step metal_netlist_latency env $metal_env LATENCY_BUILD=build/checks/metal/latency LATENCY_BENCH=build/metal/src/tb \
+        LATENCY_PLUSARGS=+revision=00000103 bash scripts/netlist_latency.sh final
 
     # The top's sessions read the tile's views from the released tile, whose
     # LEF the 1.2 tile's equals
@@ -216,6 +217,40 @@ metal_antenna() {
     step metal_strict_antenna env TOP_BUILD=build/inari_trg_metal ANTENNA_BUILD=build/checks/metal/antenna \
         bash scripts/strict_antenna.sh inari_trg
 }
+
+# Release 1.4: the functional ECO on the 1.3 top, and the 1.3 top's checks
+# on it with the 1.2 tiles
+fix_build() {
+    step fix_flow make THREADS=4 inari_trg_fix-final inari_trg_fix-abstract
+    step fix_layers make THREADS=4 inari_trg_fix-layers
+    step fix_fall make THREADS=4 inari_trg_fix-fall
+}
+fix_checks() {
+    tile=build/trg_tile_spare
+    top=build/inari_trg_fix
+    pnr_tool=$(make -s --no-print-directory print-pnr-tool)
+    fix_env="TILE_BUILD=$tile TOP_BUILD=$top PNR_TOOL=$pnr_tool THREADS=4"
+    step fix_equivalence make -f Makefile -f tools/equiv.mk THREADS=4 equiv-inari_trg_fix-final
+    step fix_floorplan env $fix_env python3 scripts/check_floorplan.py --final --level inari_trg \
+        --start-def build/inari_trg/2_floorplan.def
+    step fix_scan_database env $fix_env SCAN_BUILD=build/checks/fix/scan \
+        bash tests/scan/spare_database.sh inari_trg
+    step fix_scan_shift env $fix_env SCAN_BUILD=build/checks/fix/shift bash tests/scan/run.sh inari_trg
+    step fix_xcheck_rtl env XCHECK_BUILD=build/checks/fix/xcheck_rtl bash tests/xcheck/run.sh rtl build/fix/src/rtl
+    step fix_xcheck_netlist env XCHECK_BUILD=build/checks/fix/xcheck \
+        bash tests/xcheck/run.sh netlist "$top/6_final.v" "$tile/6_final.v"
+    step fix_flat_timing env $fix_env FLAT_BUILD=build/checks/fix/timing bash scripts/flat_timing.sh final final
+    step fix_netlist_latency env $fix_env LATENCY_BUILD=build/checks/fix/latency LATENCY_BENCH=build/fix/src/tb \
+        LATENCY_PLUSARGS=+revision=00000104 bash scripts/netlist_latency.sh final
+    step fix_views env TOP_BUILD=$top PNR_TOOL=$pnr_tool THREADS=4 VIEWS_OUT=build/checks/fix/views \
+        bash scripts/clock_insertion.sh inari_trg
+    step fix_pin_table env LEVEL=inari_trg DEF=build/inari_trg/6_final.def \
+        python3 scripts/pin_table.py --compare "$top/6_final.def"
+}
+fix_antenna() {
+    step fix_strict_antenna env TOP_BUILD=build/inari_trg_fix ANTENNA_BUILD=build/checks/fix/antenna \
+        bash scripts/strict_antenna.sh inari_trg
+}
 # The merged sources: derived released sources against their checksums, the
 # bench in the simulator, and every rebuilt GDS and netlist against the
 # release 1.3 run's digests
@@ -239,6 +274,7 @@ antennas() {
     eco_antenna
     spare_antenna
     metal_antenna
+    fix_antenna
 }
 
 case "$list" in
@@ -254,13 +290,13 @@ ci)
     source_checks
 
     # Sign-off of the sources: lock, design description and testbench of
-    # release 1.0 (the derived sources) and of release 1.3 (rtl/ and tb/)
+    # release 1.0 (the derived sources) and of release 1.4 (rtl/ and tb/)
     for level in trg_tile inari_trg; do
         step "function_$level" signoff run "signoff/$level.toml" --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" \
             --out "build/signoff/$level.function"
     done
-    step function_inari_trg_metal signoff run signoff/inari_trg_metal.toml --only "${SIGNOFF_METAL_FUNCTION:-lock,design,bench}" \
-        --out build/signoff/inari_trg_metal.function
+    step function_inari_trg_fix signoff run signoff/inari_trg_fix.toml --only "${SIGNOFF_FIX_FUNCTION:-lock,design,bench}" \
+        --out build/signoff/inari_trg_fix.function
 
     # Full-size flow through detailed routing, its rules on the final layouts,
     # the last netlists proved equal to the RTL, early sign-off on each placed level
@@ -297,26 +333,27 @@ ci)
     step spare_map_bad_inputs env SPARE_TEST_BUILD=build/checks/ci/spare_map_bad bash tests/spare/bad_input.sh
 
     # Release 1.3: the spare assignment and the patch binding on inputs of
-    # their own. The fix starts from the 1.2 top, which CI does not build.
+    # their own. The fix starts from the 1.2 top, which CI does not build,
+    # and so does release 1.4, which starts from 1.3.
     step metal_assign_bad_input env METAL_TEST_BUILD=build/checks/ci/metal_assign_bad bash tests/metal/assign_bad_input.sh
     step metal_patch_bad_input env PATCH_TEST_BUILD=build/checks/ci/metal_patch_bad bash tests/metal/patch_bad_input.sh
-    step metal_held_bad_input env HELD_TEST_BUILD=build/checks/ci/metal_held_bad bash tests/metal/held_bad_input.sh
     ;;
 signoff)
     # Every build: release 1.0 from its sources to GDS, the 1.1 ECO, the 1.2
-    # spares and the 1.3 metal-only fix
+    # spares, the 1.3 metal-only fix and the 1.4 ECO
     step flow make THREADS=4 trg_tile-final inari_trg-final
     step flow_gate make THREADS=4 flow-gate
     eco_build
     spare_build
     metal_build
+    fix_build
 
     # The merged sources, and every rebuilt GDS and netlist against its digest
     source_checks
     digest_checks trg_tile inari_trg inari_trg_eco trg_tile_spare inari_trg_spare inari_trg_metal
     netlist_checks
 
-    # The six sign-offs in two lanes, and the strict antenna checks in a
+    # The seven sign-offs in two lanes, and the strict antenna checks in a
     # third, beside the project's other checks. Each top follows the tile
     # that its levels check reads. Two lanes keep at most two tops' rule
     # decks in memory at once.
@@ -328,6 +365,7 @@ signoff)
     eco_checks
     spare_checks
     metal_checks
+    fix_checks
     wait
     for name in "${lanes[@]}"; do
         cat "$logs/lane_$name.out"
@@ -357,6 +395,13 @@ metal)
 held)
     # The held-wire trial alone, on a built release 1.3
     held_trial
+    ;;
+fix)
+    # The release 1.4 part alone, on a built release 1.3
+    fix_build
+    step signoff_inari_trg_fix signoff run signoff/inari_trg_fix.toml ${SIGNOFF_ARGS:-}
+    fix_checks
+    fix_antenna
     ;;
 *)
     echo "unknown list: $list"

@@ -268,6 +268,8 @@ def main():
     parser.add_argument("new", help="GDS of the changed layout")
     parser.add_argument("--csv", help="table of every layer, as CSV")
     parser.add_argument("--lyp", help="kit's layer properties (default: the platform's sg13g2.lyp)")
+    parser.add_argument("--functional", action="store_true",
+                        help="a functional change, whose base layers may differ: list them and pass")
     args = parser.parse_args()
 
     began = time.time()
@@ -313,6 +315,9 @@ def main():
     print(f"layers: {len(rows)}, differing: {len(differ)} ({len(differ) - len(base_differ)} metal, {len(base_differ)} base)")
     print("masks to cut again: " + (", ".join(f"{row['name']} ({row['layer']})" for row in differ) or "none"))
     print(f"time: {read_seconds:.1f} s to read, {time.time() - began - read_seconds:.1f} s to compare")
+    if base_differ and args.functional:
+        print(f"gds layers: PASS, functional change with {len(base_differ)} base layers changed")
+        return 0
     if base_differ:
         print("gds layers: FAIL, base layers differ: " + ", ".join(f"{row['name']} ({row['layer']})" for row in base_differ))
         return 1

@@ -4,7 +4,7 @@
 #        final by default), or netlist_latency.sh TOP.v TILE.v
 # The netlists are taken from TOP_BUILD and TILE_BUILD (build/inari_trg and
 # build/trg_tile by default), the bench from LATENCY_BENCH (tb/ by default,
-# with LATENCY_PLUSARGS, +revision=00000103 by default).
+# with LATENCY_PLUSARGS, +revision=00000104 by default).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -46,11 +46,11 @@ for file in "$top" "$tile" "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_I
 done
 echo "-v $cells/sg13g2_stdcell.v" >> "$files"
 echo "-v $cells/sg13g2_udp.v" >> "$files"
-echo "latency $name: top $top, tile $tile, bench $bench ${LATENCY_PLUSARGS-+revision=00000103}"
+echo "latency $name: top $top, tile $tile, bench $bench ${LATENCY_PLUSARGS-+revision=00000104}"
 
 start=$SECONDS
 timeout "$limit_seconds" make -s -C "$root" -f tools/checks.mk latency-sim FILES="$files" LOG="$log" NETLIST=1 \
-  BENCH_DIR="$bench" BENCH_PLUSARGS="${LATENCY_PLUSARGS-+revision=00000103}"
+  BENCH_DIR="$bench" BENCH_PLUSARGS="${LATENCY_PLUSARGS-+revision=00000104}"
 status=$?
 echo "latency $name: simulator exit $status after $((SECONDS - start)) s, log $log"
 grep -E '^(FIGURE|BENCH|note channel)' "$log" 2>/dev/null

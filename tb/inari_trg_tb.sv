@@ -546,6 +546,19 @@ module inari_trg_tb;
   longint last_commit_edges[2];
   longint cut_at_ps = -1;
 
+  // A core reset withdraws a status read's cfg_ack between edges, and
+  // cfg_rdata keeps the withdrawn value until the next clk_cfg edge
+  realtime cfg_edge_time;
+  bit      answer_withdrawn;
+  always @(posedge clk_cfg) begin
+    cfg_edge_time = $realtime;
+    answer_withdrawn = 0;
+  end
+  always @(negedge cfg_ack) begin
+    if (rst_core_n === 1'b0 && $realtime != cfg_edge_time)
+      answer_withdrawn = 1;
+  end
+
   always @(negedge clk_cfg) begin
     ack_seen = cfg_ack === 1'b1;
     rdata_seen = cfg_rdata;
@@ -556,7 +569,7 @@ module inari_trg_tb;
         bench_error("cfg_ack high while the register port is in reset");
       else if (cfg_ack === 1'b1 && cfg_req !== 1'b1)
         bench_error("cfg_ack high with cfg_req low");
-      if (!(cfg_ack === 1'b1 && cfg_req === 1'b1 && cfg_we === 1'b0) && cfg_rdata !== 32'h0)
+      if (!(cfg_ack === 1'b1 && cfg_req === 1'b1 && cfg_we === 1'b0) && !answer_withdrawn && cfg_rdata !== 32'h0)
         bench_error($sformatf("cfg_rdata is %h outside a read acknowledge", cfg_rdata));
     end
   end
@@ -1067,12 +1080,23 @@ module inari_trg_tb;
       "backpressure": run_backpressure();
       "commit_sweep": run_commit_sweep();
       "resets": run_resets();
-      "handshake_resets": run_handshake_resets();
+      "handshake_resets": begin
+        run_handshake_resets();
+        // Status reads across a core reset follow from a fresh start in the
+        // same run, since sign-off takes twelve runs at most
+        wait_core(LAG + 8);
+        if (models.size() != 1)
+          bench_error($sformatf("%0d outcomes of a cut commit still fit the outputs", models.size()));
+        models.delete();
+        check_from = -1;
+        run_status_core_reset();
+      end
       "fill_rearm": run_fill_rearm();
       "pole_tone": run_pole_tone();
       "registers": run_registers();
       "warmup": run_warmup();
       "hit_time": run_hit_time();
+      "status_core_reset": run_status_core_reset();
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
         $finish;

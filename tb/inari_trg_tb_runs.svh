@@ -2518,3 +2518,286 @@
                    state_reads[0], state_reads[1], state_reads[2], state_reads[3]));
     read_status();
   endtask
+
+  // Status reads across a core reset
+
+  int status_reset_cases;
+  int status_reset_before;
+  int status_reset_after;
+  int status_reset_withdrawn;
+  int status_reset_longest;
+
+  function automatic longint cfg_edge_distance(longint t_ps);
+    longint half;
+    longint d;
+    half = CFG_PERIOD_PS / 2;
+    d = (t_ps - cfg_offset_ps) % half;
+    if (d < 0)
+      d += half;
+    return d < half - d ? d : half - d;
+  endfunction
+
+  function automatic longint first_cfg_after(longint t_ps);
+    if (t_ps < cfg_offset_ps)
+      return 0;
+    return (t_ps - cfg_offset_ps) / CFG_PERIOD_PS + 1;
+  endfunction
+
+  // Assertion time in core cycle e for a reset of the given length. Both
+  // edges of the reset keep at least 0.6 ns from every clock edge, because
+  // a tie with a clk_cfg edge races the port's monitor in Verilator.
+  function automatic longint core_reset_time(longint e, int cycles);
+    longint best;
+    longint best_margin;
+    longint best_skew;
+    longint t;
+    longint margin;
+    longint release_margin;
+    longint skew;
+    best = -1;
+    best_margin = -1;
+    best_skew = 0;
+    for (longint offset = 600; offset <= core_period_ps - 600; offset += 100) begin
+      if (offset > core_high_ps - 600 && offset < core_high_ps + 600)
+        continue;
+      t = core_edge_ps(e) + offset;
+      margin = cfg_edge_distance(t);
+      release_margin = cfg_edge_distance(t + cycles * core_period_ps);
+      if (release_margin < margin)
+        margin = release_margin;
+      if (margin > 1000)
+        margin = 1000;
+      skew = offset - core_period_ps / 4;
+      if (skew < 0)
+        skew = -skew;
+      if (margin > best_margin || (margin == best_margin && skew < best_skew)) begin
+        best = t;
+        best_margin = margin;
+        best_skew = skew;
+      end
+    end
+    if (best_margin < 600)
+      bench_error($sformatf("testbench: no reset time in core cycle %0d clear of the clock edges", e));
+    return best;
+  endfunction
+
+  // Re-arms the trigger after a core reset and moves every status register
+  // off its reset value: a hit accepted on channel 0 and one refused in the
+  // post-trigger count. Returns the five values, STATUS first.
+  task automatic status_hits(output bit [31:0] expected[5], output longint t_trig);
+    longint apply;
+    longint t_impulse;
+    commit(COMMIT_EXACT, apply);
+    commit_settle();
+    wait_core(20);
+    t_impulse = cyc + 8;
+    schedule_impulse(t_impulse, 0, 2047, 0);
+    wait_trig(t_impulse, 100, t_trig);
+    if (t_trig < 0) begin
+      bench_error("no trig_out for the impulse on channel 0");
+      t_trig = cyc;
+    end
+    t_impulse = cyc + 20;
+    schedule_impulse(t_impulse, 0, 2047, 0);
+    wait_core(80);
+    if (last_trig != t_trig)
+      bench_error($sformatf("trig_out after cycle %0d for a hit in the post-trigger count", last_trig));
+    expected[0] = RING_POST | 4;
+    expected[1] = 1;
+    expected[2] = 1;
+    expected[3] = count_at(t_trig - 1);
+    expected[4] = 1;
+  endtask
+
+  // One status read with rst_core_n asserted in core cycle `cycle` after the
+  // request's clk_cfg edge. The master samples cfg_ack 0.2 ns before each
+  // rising edge, not at the falling edge like the bench's monitor, since a
+  // reset between the two withdraws the acknowledge without a transfer.
+  task automatic status_read_in_reset(input int addr, input int cycle, input int cycles, input bit [31:0] old_value);
+    longint k_start;
+    longint k_transfer;
+    longint k_out;
+    longint t_assert;
+    longint t_release;
+    longint t_out;
+    longint t_transfer;
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit done;
+    bit ack_at_reset;
+
+    wait_commit_phase(k_start);
+    t_assert = core_reset_time(first_core_after(cfg_edge_ps(k_start)) + cycle, cycles);
+    t_release = t_assert + cycles * core_period_ps;
+    t_out = core_edge_ps(first_core_after(t_release) + 2);
+    k_out = first_cfg_after(t_out);
+    done = 0;
+    k_transfer = -1;
+    value = 0;
+    ack_at_reset = 0;
+    fork
+      // master
+      begin
+        longint k;
+        #(real'(cfg_edge_ps(k_start) + 1000 - now_ps()) / 1000.0);
+        cfg_req = 1;
+        cfg_we = 0;
+        cfg_addr = 16'(addr);
+        cfg_wdata = 0;
+        k = k_start + 1;
+        while (!done) begin
+          #(real'(cfg_edge_ps(k) - 200 - now_ps()) / 1000.0);
+          if (cfg_ack === 1'b1) begin
+            value = cfg_rdata;
+            k_transfer = k;
+            done = 1;
+            #1.2;
+            cfg_req = 0;
+          end else if (k >= (t_assert < cfg_edge_ps(k) ? k_out : k_start) + 32) begin
+            bench_error($sformatf("status read of %h not completed %0d clk_cfg cycles after %s", addr, 32,
+                                  t_assert < cfg_edge_ps(k) ? "the core left reset" : "its request"));
+            done = 1;
+            #1.2;
+            cfg_req = 0;
+          end else begin
+            k++;
+          end
+        end
+      end
+
+      // reset
+      begin
+        #(real'(t_assert - 100 - now_ps()) / 1000.0);
+        ack_at_reset = cfg_ack === 1'b1;
+        #0.1;
+        rst_core_n = 0;
+        core_ring_start = -1;
+        #0.2;
+        if (cfg_ack !== 1'b0)
+          bench_error($sformatf("cfg_ack %b 0.2 ns after rst_core_n fell in a read of %h", cfg_ack, addr));
+        #(real'(t_release - now_ps()) / 1000.0);
+        rst_core_n = 1;
+        while (core_ring_start < 0 || cyc < core_ring_start)
+          @(negedge clk_core);
+      end
+
+      // acknowledge at the edges while the core is in reset
+      begin
+        longint t_edge;
+        for (longint k = k_start + 1; !done || cfg_edge_ps(k) <= t_out; k++) begin
+          for (int half = 0; half < 2; half++) begin
+            t_edge = cfg_edge_ps(k) + half * (CFG_PERIOD_PS / 2);
+            #(real'(t_edge - 200 - now_ps()) / 1000.0);
+            if (cfg_ack === 1'b1 && t_edge > t_assert && t_edge <= t_out)
+              bench_error($sformatf("cfg_ack high at the %s clk_cfg edge %0d while the core is in reset (read of %h, rst_core_n low at %0d ps, core out at %0d ps)",
+                                    half ? "falling" : "rising", k, addr, t_assert, t_out));
+          end
+        end
+      end
+    join
+
+    if (core_ring_start != first_core_after(t_release) + 2)
+      bench_error($sformatf("testbench: core out of reset at cycle %0d, planned %0d", core_ring_start,
+                            first_core_after(t_release) + 2));
+    status_reset_cases++;
+    if (k_transfer < 0)
+      return;
+    t_transfer = cfg_edge_ps(k_transfer);
+    if (t_transfer < t_assert) begin
+      expected = old_value;
+      status_reset_before++;
+    end else begin
+      expected = 0;
+      status_reset_after++;
+      if (ack_at_reset)
+        status_reset_withdrawn++;
+      if (k_transfer - k_out > status_reset_longest)
+        status_reset_longest = int'(k_transfer - k_out);
+
+      // A snapshot after the reset is acknowledged at core edge t_out or
+      // later, and the acknowledge crosses two clk_cfg flip-flops. An earlier
+      // transfer returns the cleared snapshot, which reads the same as the
+      // new one, so only its timing shows it.
+      if (k_transfer >= k_out && k_transfer < k_out + 2)
+        bench_error($sformatf("status read of %h transferred at clk_cfg edge %0d, the edge %0d after the core left reset, too early for a snapshot taken after it",
+                              addr, k_transfer, k_transfer - k_out + 1));
+    end
+    if (trace)
+      $display("trace status read of %h, reset of %0d cycles in core cycle %0d: request at clk_cfg edge %0d, reset at %0d ps, transfer at edge %0d, core out at edge %0d, data %h",
+               addr, cycles, cycle, k_start, t_assert, k_transfer, k_out, value);
+    if (value !== expected)
+      bench_error($sformatf("status read of %h with rst_core_n low %0d core cycles after its request returned %h, expected %h from the snapshot %s the reset",
+                            addr, cycle, value, expected, t_transfer < t_assert ? "before" : "after"));
+    push_status_read(addr, value, first_core_after(cfg_edge_ps(k_start + 1)), last_core_before(t_transfer));
+  endtask
+
+  task automatic run_status_core_reset();
+    image_t img;
+    bit [31:0] expected[5];
+    bit [31:0] value;
+    int lengths[2] = '{15, 4};
+    int crossing;
+    int span;
+    bit done;
+    longint peak;
+    longint k_start;
+    longint t_trig;
+
+    start_run();
+    set_sources(SRC_ZERO);
+    ready_mode = READY_HIGH;
+    set_source(3, SRC_DC, MARKER_LEVEL);
+    calibrate(3, 1023);
+    set_source(3, SRC_ZERO);
+
+    // one impulse of 2,047 on channel 0 crosses its threshold once
+    img = shadow;
+    img[ADDR_THR + 3] = THR_OFF;
+    peak = impulse_peak(img, 0, 2047, crossing);
+    img[ADDR_THR] = int'(peak - 1);
+    img[ADDR_CONTROL] = control_word(1, 4'b0001, 1, 1);
+    img[ADDR_POSTTRIG] = 1023;
+    write_image(img);
+    core_reset(4);
+    wait_core(20);
+
+    // the sweep runs from the request to past the transfer of an undisturbed read
+    status_hits(expected, t_trig);
+    wait_commit_phase(k_start);
+    cfg_access(0, ADDR_STATUS, 0, value, done, 0, k_start);
+    span = int'((last_transfer_ps - cfg_edge_ps(k_start)) / core_period_ps) + 2;
+    note($sformatf("status read takes %0d clk_cfg cycles, reset swept over %0d core cycles", last_access_cycles, span));
+    core_reset(4);
+    wait_core(20);
+
+    status_reset_cases = 0;
+    status_reset_before = 0;
+    status_reset_after = 0;
+    status_reset_withdrawn = 0;
+    status_reset_longest = 0;
+    foreach (lengths[l]) begin
+      for (int addr = ADDR_STATUS; addr <= ADDR_HIT_CHANNELS; addr++) begin
+        for (int cycle = 0; cycle < span && bench_errors == 0; cycle++) begin
+          status_hits(expected, t_trig);
+          read_reg(addr, value);
+          if (value != expected[addr - ADDR_STATUS])
+            bench_error($sformatf("read of %h gave %h before the reset, expected %h", addr, value,
+                                  expected[addr - ADDR_STATUS]));
+          // STATUS stays at post-trigger only until t_trig + PTC
+          if (cyc + 200 + 6 * span > t_trig + 1023)
+            bench_error("testbench: the read would end after the post-trigger count");
+          status_read_in_reset(addr, cycle, lengths[l], value);
+          wait_core(10);
+        end
+      end
+    end
+
+    if (bench_errors == 0 && (status_reset_before == 0 || status_reset_after == 0 || status_reset_withdrawn == 0))
+      bench_error($sformatf("testbench: %0d reads before the reset, %0d after it, %0d acknowledges withdrawn",
+                            status_reset_before, status_reset_after, status_reset_withdrawn));
+    note($sformatf("status_core_reset: %0d reads, %0d transferred before the reset and %0d after it, %0d of these with cfg_ack withdrawn by the reset",
+                   status_reset_cases, status_reset_before, status_reset_after, status_reset_withdrawn));
+    note($sformatf("status_core_reset: longest read %0d clk_cfg cycles after the core left reset",
+                   status_reset_longest));
+    $display("FIGURE status_core_reset_cases %0d", status_reset_cases);
+  endtask

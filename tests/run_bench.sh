@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench/verilator}
 threads=${BENCH_THREADS:-2}
 period=${BENCH_PERIOD_NS:-6.667}
-revision=${BENCH_REVISION:-00000103}
+revision=${BENCH_REVISION:-00000104}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
