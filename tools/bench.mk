@@ -4,7 +4,7 @@ ROOT         ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BENCH_POPPY  ?= $(ROOT)/build/bench/poppy
 BENCH_RUNS   ?= workload latency readout backpressure commit_sweep resets handshake_resets fill_rearm pole_tone registers warmup hit_time
 BENCH_PERIOD ?= 6.667
-BENCH_REVISION ?= 00000103
+BENCH_REVISION ?= 00000104
 KIT_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 

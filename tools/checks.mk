@@ -33,7 +33,7 @@ scan-sim:
 # The top-level testbench's latency run on netlists, with the bench of the
 # netlist's release
 BENCH_DIR      ?= $(ROOT)/tb
-BENCH_PLUSARGS ?= +revision=00000103
+BENCH_PLUSARGS ?= +revision=00000104
 latency-sim:
 	@test -s "$(FILES)" || { echo "latency: no file list $(FILES)"; exit 1; }
 	mkdir -p $(dir $(LOG))

@@ -127,3 +127,10 @@ EQUIV_BOXES_inari_trg_spare    := $(EQUIV_BOXES_inari_trg)
 $(foreach level,trg_tile_spare inari_trg_spare,$(eval $(call equiv_rule,$(level),final,)))
 equiv-spare: equiv-trg_tile_spare-final equiv-inari_trg_spare-final
 .PHONY: equiv-spare
+
+# Release 1.4: the ECO top against the 1.4 sources
+EQUIV_TOP_inari_trg_fix    := inari_trg
+EQUIV_CLOCKS_inari_trg_fix := $(EQUIV_CLOCKS_inari_trg)
+EQUIV_LIBS_inari_trg_fix   := $(EQUIV_LIBS_inari_trg)
+EQUIV_BOXES_inari_trg_fix  := $(EQUIV_BOXES_inari_trg)
+$(foreach stage,synth final,$(eval $(call equiv_rule,inari_trg_fix,$(stage),)))
