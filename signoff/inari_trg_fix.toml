@@ -16,8 +16,6 @@ start = "build/inari_trg_metal/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 reason = "a functional ECO: new cells, and rewired pins of released registers and of the 1.3 fix's spare gates, so logic, netlist and clock tree change by design"
 
-# Cells added, against the patch's own count of gates and registers (44,
-# eco_patch.log), take in clock leaves, hold delays, ties and repair buffers
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -26,10 +24,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The patch is 7 cells (3 gates, 4 registers; eco_patch.log). Its ties, and
+# the hold and fanout buffers that repair gives the new flops and the longer
+# reset leaf, come on top, so the bound is on the count, not on a ratio
 [[goal]]
-figure = "eco_cells_per_patch_cell"
-value = "cells_added / 44.0"
-max = 2.0
+figure = "cells_added"
+max = 40
 
 [[mode]]
 name = "func"
