@@ -586,8 +586,8 @@ source-check: release-sources
 	sha256sum --strict -c $(SOURCE_SUMS)
 .PHONY: release-sources source-check
 
-# Rebuilt layouts and netlists against the release 1.3 run's digests
-DIGEST_BUILDS := trg_tile inari_trg $(ECO) trg_tile_spare inari_trg_spare $(METAL)
+# Rebuilt layouts and netlists against the release runs' digests
+DIGEST_BUILDS := trg_tile inari_trg $(ECO) trg_tile_spare inari_trg_spare $(METAL) inari_trg_fix
 digest-check:
 	@status=0; for build in $(DIGEST_BUILDS); do \
 	  $(PYTHON_EXE) scripts/gds_digest.py check $(BUILD)/$$build/6_final.gds digests/$$build.gds.csv || status=1; done; \

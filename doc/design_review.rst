@@ -919,12 +919,15 @@ those of the sign-off list in ``scripts/checks.sh``.
        Sign-off timing.
    * - R14-8
      - Paths from the reset pin to ``cfg_ack``
-     - In shift, the bypass of ``u_cfg_core_reset`` makes a path from
-       ``rst_core_n`` to ``cfg_ack``, and in every mode the core reset
-       reaches ``cfg_ack`` through asynchronous clears.
+     - With ``cfg_core_rst_n`` in the gate, the bypass of
+       ``u_cfg_core_reset`` made a path from ``rst_core_n`` to ``cfg_ack``
+       in shift, and in every mode the core reset reaches ``cfg_ack``
+       through asynchronous clears.
      - question
-     - Both are false paths with their reason in the same file. The fall
-       delay is measured on the routed layout.
+     - The gate takes ``core_ready``, a flop, so no path from a reset pin
+       or from ``clk_core`` reaches the port, and no exception is needed.
+       The fall through the clears is measured on the routed layout
+       (``fix_fall``).
    * - R14-9
      - Scan, ``test_mode`` and unknowns after reset
      - The four new flops are scan flops on a chain of their clock, and

@@ -12,6 +12,101 @@ Figures name the run that made them. Unless said otherwise that is
 sign-off 3 of ``f8e9b54`` (``runs/signoff_release.rst``) or the records in
 ``runs/`` named beside them.
 
+Release 1.4
+===========
+
+Release 1.4 makes a core reset withdraw a status read's acknowledge, and
+``REVISION`` reads 0x00000104 (``doc/spec.rst``, Resets;
+``runs/release_1_4.rst``). It is a functional ECO on the routed 1.3 top: four
+registers and three gates are added with their ties and the repair's
+buffers (33 cells), two 1.3 spare gates are rewired, and no cell of 1.3
+moves or changes size. The tile is that of 1.2.
+
+====================  ========================================  ====================================
+Item                  In release 1.4                            Run
+====================  ========================================  ====================================
+Placement             every 1.3 cell in place, 33 added         sign-off ``frozen`` (placement),
+                                                                ``goals``
+Masks made again      18: Activ, GatPoly, Cont, pSD, NWell,     ``fix_layers``
+                      Metal1 to TopMetal1, Via1 to TopVia1      (``inari_trg_gds_layers.csv``)
+Masks unchanged       TopMetal2, TopVia2 and the other base     ``fix_layers``
+                      layers
+Function, registers   as 1.3; a core reset withdraws a status   sign-off equiv, rtl, bench, gatesim;
+                      read's ``cfg_ack``; ``REVISION``          ``fix_equivalence``
+                      0x00000104
+Pins, pin order       equal to 1.0                              ``fix_pin_table``, sign-off
+                                                                ``frozen``
+Outline, keep-out     equal to 1.0; the keep-out is free in     sign-off ``frozen`` (outline),
+                      the LEF and the GDS                       ``fix_floorplan``
+Supplies              same straps and pins                      sign-off ``grid``, ``ir``
+Top LEF               pins and shapes as 1.3; the antenna       LEF compared with the 1.3 build's
+                      figures of six pins differ (``clk_cfg``,
+                      ``clk_core``, ``scan_en``,
+                      ``scan_in[1]``, ``scan_in[3]``,
+                      ``test_mode``), whose nets were
+                      routed again
+Top timing views      rebuilt; ``cfg_ack`` leaves ``clk_cfg``   ``make inari_trg_fix-abstract``
+                      through the new gate, 1.873 ns at slow
+                      (first table entry; 1.664 ns in 1.3),
+                      within the 16 ns budget
+``cfg_ack`` on a      falls asynchronously within 6.370 ns      ``fix_fall``
+core reset            (slow) or 2.415 ns (fast) of the          (``inari_trg_fall.rpt``)
+                      assertion of ``rst_core_n`` when it
+                      answers a status read
+Scan chains           the four new flops on a ``clk_cfg``       ``fix_scan_database``,
+                      chain, 15,814 flops; 42 spare flops on    ``fix_scan_shift``
+                      no chain
+Spares                10 used, 431 free, as 1.3                 ``inari_trg_spare_map.csv``
+====================  ========================================  ====================================
+
+A master that samples ``cfg_ack`` within the fall delay after the assertion
+of ``rst_core_n`` can see it either way or metastable (interface
+description, Resets at the ports). ``cfg_rdata`` is not gated and keeps a
+withdrawn value until the next ``clk_cfg`` edge.
+
+The views of ``make handoff`` on the release 1.4 build (manifest of
+``c2177ee``, clean working tree, release 1.4; SHA-256 shortened to 16
+digits). The tile's views equal those of the 1.3 hand-off but for the GDS,
+which differs in its date records, and the pin files, which name the commit
+in their header:
+
+=============================  ==================  ============
+File                           SHA-256                    Bytes
+=============================  ==================  ============
+``trg_tile.gds``               38736234effbe740      40,910,440
+``trg_tile.lef``               1c0fba4487562420          46,491
+``trg_tile.v``                 77d26cf2e125b8d9       8,005,463
+``trg_tile_fast.lib``          f4680d1cba7f34bc         335,858
+``trg_tile_fast.spef``         6dbf5d8c14ef93ec      43,432,205
+``trg_tile_func.sdc``          a6caadd59bed1efa          32,430
+``trg_tile_pins.csv``          027f281344247ad4           6,989
+``trg_tile_pins.rst``          cbfcf5695ab69611          10,725
+``trg_tile_pins.tcl``          ec66b1ad6ae28876          11,427
+``trg_tile_power.v``           7ccc978ea41a646f       9,580,163
+``trg_tile_shift.sdc``         157e0f35bce69a39          32,522
+``trg_tile_slow.lib``          6ce6382925deefc6         336,190
+``trg_tile_slow.spef``         9f998e7e57a37079      43,432,205
+``trg_tile_spare_map.csv``     ade08cadfb5b8e65          35,101
+``trg_tile_typ.lib``           d032bb26bfeda0ad         336,200
+``inari_trg.gds``              2beb2e815ce6efed      65,650,844
+``inari_trg.lef``              50f414ba44081945         118,983
+``inari_trg.v``                36e195369237aacb       2,563,837
+``inari_trg_fall.rpt``         0cb5d7d10864a6a6           2,727
+``inari_trg_fast.lib``         52dcb8061a59ccd5         788,721
+``inari_trg_fast.spef``        a7e55a9241d23c9f      29,720,416
+``inari_trg_func.sdc``         7ff44457575ae35f         163,175
+``inari_trg_gds_layers.csv``   09a39368de048b66           2,190
+``inari_trg_pins.csv``         fc8bb73619582c3c          17,920
+``inari_trg_pins.rst``         b6a9806654fcaf23          26,733
+``inari_trg_pins.tcl``         5d6c74abd748ebe1          29,217
+``inari_trg_power.v``          79024f2e115bdfc7       3,470,429
+``inari_trg_shift.sdc``        71181767e9498526         164,236
+``inari_trg_slow.lib``         e5ddc36cd047bbd5         776,026
+``inari_trg_slow.spef``        f320aa147543c63a      29,720,416
+``inari_trg_spare_map.csv``    fcc7d7d91fc2ae17          33,774
+``inari_trg_typ.lib``          a4e4f8bc39891db0         791,570
+=============================  ==================  ============
+
 Release 1.3
 ===========
 

@@ -571,9 +571,8 @@ the top, ``u_cfg_core_reset`` on ``clk_cfg``, gives the register block its
 view of the core's reset (``cfg_core_rst_n``). Its input is the core's
 synchronized reset (``core_rst_n``), so it is asserted at once with a core
 reset and released at the second ``clk_cfg`` edge after the core has left
-reset. ``test_mode``
-bypasses all the synchronizers. Every flip-flop has a reset. SRAM contents
-are not reset.
+reset. ``test_mode`` bypasses all the synchronizers. Every flip-flop has a
+reset. SRAM contents are not reset.
 
 ``rst_core_n`` alone clears the feeder, the tiles, the coincidence, the ring
 control, the readout, the staging and active sets and the core side of both
@@ -604,37 +603,37 @@ anew:
   acknowledge.
 
 The acknowledge synchronizer on the ``clk_cfg`` side is reset with that side
-only, so an acknowledge that the core raised before the reset can still
-arrive in the two ``clk_cfg`` edges after it. A status read that the register
+only, so an acknowledge that the core raised before the reset can still arrive
+up to the third ``clk_cfg`` edge after it. A status read that the register
 block completes on it is withdrawn at the port, as below. A commit handshake
-that ends on it stays ended: the core raised it after the commit's
-coincidence load or for a dropped commit, and the reset returns the active set to the safe values as any core reset does.
-If the core still sees the request when it leaves reset, it serves it anew
-while the ``clk_cfg`` side has already ended the handshake, so requests held
-behind the commit can be answered before that commit's coincidence load, and
-a status read can still show the safe set. A commit whose acknowledge had not
-been raised ends only on the acknowledge of the new commit.
+that ends on it stays ended: the core raised it after the commit's coincidence
+load or for a dropped commit, and the reset returns the active set to the safe
+values as any core reset does. If the core still sees the request when it
+leaves reset, it serves it anew while the ``clk_cfg`` side has already ended
+the handshake, so requests held behind the commit can be answered before that
+commit's coincidence load, and a status read can still show the safe set. A
+commit whose acknowledge had not been raised ends only on the acknowledge of
+the new commit.
 
 A core reset withdraws a status read's answer at once. The top gates
-``cfg_ack`` with ``core_ready | ~status_answer``. ``core_ready`` is a flop
-on ``clk_cfg`` that ``cfg_core_rst_n`` clears and that sets one edge after
-it is released, so the gate is shut from the assertion of ``rst_core_n``
-until the third ``clk_cfg`` edge after the core has left reset. An
-acknowledge from before the reset can end a read in the register block up
-to the third ``clk_cfg`` edge after the assertion, and always while the gate
-is shut. ``status_answer`` is ``status_wait`` delayed by one edge, so it is
-high with every ``cfg_ack`` that answers a status read and low with every
-other. If
+``cfg_ack`` with ``core_ready | ~status_answer``. ``core_ready`` is a flop on
+``clk_cfg`` that ``cfg_core_rst_n`` clears and that sets one edge after it is
+released, so the gate is shut from the assertion of ``rst_core_n`` until the
+third ``clk_cfg`` edge after the core has left reset. An acknowledge from
+before the reset can end a read in the register block up to the third
+``clk_cfg`` edge after the assertion, and always while the gate is shut.
+``status_answer`` is ``status_wait`` delayed by one edge, so it is high with
+every ``cfg_ack`` that answers a status read and low with every other. If
 ``rst_core_n`` is asserted after such a ``cfg_ack`` has risen but before the
 transfer edge, ``cfg_ack`` falls at once and no transfer takes place. The
 master keeps ``cfg_req`` high, and two edges later the port serves the same
-request again as a new status read, which waits for the core. ``cfg_rdata``
-is not gated. It keeps the withdrawn value until the next edge and is zero
-after it, so a reset that meets a transfer edge can stop the transfer or let
-it through, but never tears the read data. The withdrawal is asynchronous and
-has no timing requirement (``constraints/inari_trg_fix``), and the delay
-from ``rst_core_n`` to ``cfg_ack`` is given in the interface description
-(Resets at the ports).
+request again as a new status read, which waits for the core. ``cfg_rdata`` is
+not gated. It keeps the withdrawn value until the next edge and is zero after
+it, so a reset that meets a transfer edge can stop the transfer or let it
+through, but never tears the read data. The withdrawal is asynchronous. It
+passes only through the clears of ``u_cfg_core_reset`` and ``core_ready``, so
+it adds no timed path to the port, and the delay from ``rst_core_n`` to
+``cfg_ack`` is given in the interface description (Resets at the ports).
 
 From the assertion of ``rst_core_n`` until the core has left reset and
 answered, status reads thus wait with ``cfg_ack`` low. A status read

@@ -139,9 +139,10 @@ top's netlist with the tile's netlist, the kit's cell models and the SRAM
 model. It fails on a bench failure, on a missing ``FIGURE trigger_latency``
 and when any channel takes more than 48 cycles (the specification's limit).
 Without arguments it takes both levels' ``6_final.v``. The bench comes from
-``LATENCY_BENCH``, ``tb/`` by default with ``+revision=00000103``; the
+``LATENCY_BENCH``, ``tb/`` by default with ``+revision=00000104``; the
 netlists of 1.0, 1.1 and 1.2 run with release 1.0's bench, as they did in
-their own release runs.
+their own release runs, that of 1.3 with its own (``build/metal/src/tb``,
+``+revision=00000103``) and that of 1.4 with ``build/fix/src/tb``.
 
 Section loops
 =============
@@ -487,7 +488,7 @@ acknowledge a core reset meets (design review, R14-1).
 Merged sources and release digests
 ==================================
 
-``rtl/`` and ``tb/`` hold release 1.3. The released builds read copies
+``rtl/`` and ``tb/`` hold release 1.4. The released builds read copies
 that make derives by taking the patches of ``eco/`` out again
 (``doc/spec.rst``, introduction). ``make source-check`` compares the
 derived 1.0 RTL and bench, the 1.1 copy and the 1.3 RTL with the checksums
@@ -498,9 +499,10 @@ with no fuzz, so a patch that no longer fits stops the build.
 
 The bench reads the expected ``REVISION`` value from ``+revision`` and
 stops at time 0 without it. Each run of the bench gives it: the 1.3
-design description adds ``+revision=00000103`` to each of its 12 runs, and
-so do ``tools/bench.mk``, ``tests/run_bench.sh`` and the latency run of the
-1.3 netlist. The released benches of 1.0 and 1.1, which sign-off runs on
+design description adds ``+revision=00000103`` to each of its 12 runs, as
+does the latency run of the 1.3 netlist, and the 1.4 design description,
+``tools/bench.mk``, ``tests/run_bench.sh`` and the latency run of the 1.4
+netlist give ``+revision=00000104``. The released benches of 1.0 and 1.1, which sign-off runs on
 those builds, do not read ``REVISION`` and take no value.
 
 =========================  ===================================  ========================
@@ -511,20 +513,23 @@ tile sign-off                                                   ``inari_trg``,
                                                                 ``trg_tile_spare``
 1.1 and 1.2 top sign-off   ``build/eco/src``                    ``inari_trg_eco``,
                                                                 ``inari_trg_spare``
-1.3 top sign-off           ``build/metal/src``, a copy of       ``inari_trg_metal``
+1.3 top sign-off           ``build/metal/src``, without the     ``inari_trg_metal``
+                           1.4 patch
+1.4 top sign-off           ``build/fix/src``, a copy of         ``inari_trg_fix``
                            ``rtl/`` and ``tb/``
-Four-state start           1.0 RTL (``xcheck_rtl``), merged     RTL
-                           RTL (``metal_xcheck_rtl``)
-Latency on netlists        1.0 bench for 1.0 to 1.2, merged     every routed top
-                           bench for 1.3
+Four-state start           1.0 RTL (``xcheck_rtl``), 1.3 RTL    RTL
+                           (``metal_xcheck_rtl``), 1.4 RTL
+                           (``fix_xcheck_rtl``)
+Latency on netlists        1.0 bench for 1.0 to 1.2, the 1.3    every routed top
+                           and 1.4 benches for their tops
 Mutant proofs and benches  1.0 RTL and bench                    mutant copies
 Unit benches, bench in     ``rtl/`` and ``tb/``                 RTL
 the simulator
 =========================  ===================================  ========================
 
 ``make digest-check`` and the ``digest_`` steps of ``make signoff`` compare
-every rebuilt GDS with the release 1.3 run's digest layer by layer, and the
-ten released netlists with their checksums (``digests/README.rst``).
+every rebuilt GDS with its release run's digest layer by layer, and the
+twelve released netlists with their checksums (``digests/README.rst``).
 ``tests/digest/bad_input.sh`` shows the GDS check failing on a filler moved
 by one site, with nine layers named, and on a digest row taken out, the
 checksum failing on a changed netlist, and an unchanged copy passing.

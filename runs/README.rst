@@ -175,6 +175,23 @@ survey, 6.0 ns                   inari_trg  placement  -0.067   -24.013  -0.601 
 survey, section trial 6.0 ns     section    placement  0.08     n/a      0.38    n/a       n/a    111,058     clock_survey.rst
 ===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
 
+Release 1.4, the functional ECO on the routed 1.3 top
+(``release_1_4.rst``). Slack from the ECO's repair stage on the flow's
+extraction, with ``test_mode`` free, hold at the fast corner, DRC from the
+router's check. Development builds ran in the working build folder; the
+last row is the release run's fresh clone.
+
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+Run                              Level      Stage      WNS      TNS      Hold    Overflow  DRC    Area um2    Record
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+fix trial, 1.1 patch stage       inari_trg  patch      n/a      n/a      n/a     n/a       n/a    n/a         release_1_4.rst
+fix trial, 1.3 gates removed     inari_trg  patch      n/a      n/a      n/a     n/a       n/a    n/a         release_1_4.rst
+fix trial, level SDC only        inari_trg  patch      -16.093  -16.093  0.050   n/a       n/a    n/a         release_1_4.rst
+fix trial, three flops, leaf 18  inari_trg  final      0.180    0        0.097   n/a       0      n/a         release_1_4.rst
+fix trial, core_ready, leaf 14   inari_trg  final      0.141    0        0.093   n/a       0      n/a         release_1_4.rst
+fix 1, release run               inari_trg  final      0.141    0        0.093   n/a       0      n/a         release_1_4.rst
+===============================  =========  =========  =======  =======  ======  ========  =====  ==========  =====================
+
 Records of checks and trials outside the flow's runs: ``main_1_3.rst``
 (the sources merged at 1.3, the derived released sources, the bench's
 ``+revision`` and the release digests), ``exceptions.rst``

@@ -279,3 +279,136 @@ Open and not checked:
   18,000 cells. Nothing was added to reach it.
 * The sign-off limits were compared with the requirements, and no item
   misstates them.
+
+README of the main line at release 1.3
+======================================
+
+The README's sections as they stood at ``59b98a4``, the last commit with
+release 1.3 current, with the targets of the main-line run
+(``runs/main_1_3.rst``).
+
+Release 1.3
+-----------
+
+Release 1.3 (tag ``v1.3``) is the current release. It adds the read-only
+``REVISION`` register at 0x0009 (0x00000103, ``MAJOR`` 1 and ``MINOR`` 3),
+made in metal and vias only on ten spare cells of the routed 1.2 top
+(``doc/spec.rst``, Metal-only fix; ``runs/metal_1_3.rst``). Release 1.1
+added ``HIT_TIME`` and ``HIT_CHANNELS`` as a functional ECO on the routed
+1.0 top, and release 1.2 added spare cells to both levels. The pins, the
+outline, the keep-out and the supplies are those of 1.0. The hand-off views
+and their checksums are in ``doc/integration.rst``.
+
+``rtl/`` and ``tb/`` hold release 1.3's sources, with both ECO patches merged;
+``eco/`` keeps the patches as the record of the two ECOs. Each released
+build reads sources that make derives from ``rtl/`` and ``tb/`` by taking
+the patches out again (``doc/spec.rst``, introduction), and ``make signoff``
+rebuilds all six released layouts (tile and top of 1.0, top of 1.1, tile and
+top of 1.2, top of 1.3), signs each off, and compares every GDS layer by
+layer and every netlist with the digests of the release 1.3 run
+(``digests/``). The testbench takes the ``REVISION`` value that a build must
+return from ``+revision`` (``+revision=00000103``).
+
+Each release has its run record, which also keeps the README sections of its
+time: ``runs/release_1_0.rst``, ``runs/release_1_1.rst``,
+``runs/release_1_2.rst`` and ``runs/release_1_3.rst``. ``runs/README.rst``
+lists every run.
+
+Targets
+-------
+
+Figures are from the main-line run (``runs/main_1_3.rst``): ``make
+signoff SIGNOFF_ARGS=--record`` as one command from a clean checkout of
+``c889329`` with an empty build folder, and project checks from its check
+list. Every figure equals that of the release 1.3 run of ``ac665a8``.
+Timing is sign-off's, setup at the slow corner and hold at the fast corner
+in the functional mode.
+
+==================================  ==============  ==================  ========================================
+Target                              Required        Measured            Run
+==================================  ==============  ==================  ========================================
+Sign-off, 1.0 tile / 1.0 top /      SIGNOFF PASS    PASS x 6 (28, 30,   main-line run, ``c889329``
+1.1 top / 1.2 tile / 1.2 top /                      31, 29, 31, 31
+1.3 top                                             checks)
+Rebuilt GDS and netlists against    equal           6 of 6 GDS on       digest steps
+the release 1.3 run's digests                       every layer, 10 of
+                                                    10 netlists
+Derived sources against the         byte-equal      72 of 72 files      source_check
+release 1.3 run's
+Bench runs on the merged sources    every run       12 of 12            bench_simulator; 1.3 sign-off (bench,
+                                    passes                              Verilator)
+1.3 top setup / hold                >= 0            +0.229 / +0.072 ns  main-line run (slack); 1.2: +0.229 /
+                                                                        +0.057
+Flat setup / hold, 1.3 top and      >= 0            +0.171 / +0.083 ns  metal_flat_timing
+1.2 tiles
+``cfg_rdata[0]``, ``[1]``, ``[8]``  >= 0            2.813 / 2.933 /     metal_paths; 1.2: 4.954 / 4.642 / 5.145
+setup at slow                                       4.636 ns
+The same, hold at fast              >= 0            0.789 / 0.799 /     metal_paths; 1.2: 0.382 / 0.399 / 0.508
+                                                    0.594 ns
+Cells added / removed / moved /     0 / 0 / 0 / 0   0 / 0 / 0 / 0       main-line run (goals)
+resized against the 1.2 top
+Base layers, pins, pin order,       kept            kept                main-line run (frozen), metal_layers
+outline, placement, clock tree
+Masks cut again                     metal and via   10: Metal2 to       metal_layers
+                                    only            TopMetal1, Via1 to
+                                                    TopVia1
+Longest new leg against reach       <= 246 um       239.9 um            metal_assign
+Spares used / free                  -               10 / 431            metal_map
+Keep-out, 1.3 top's DEF, LEF, GDS   nothing in the  0 cells, 0 shapes   metal_floorplan
+                                    corner
+Top LEF                             as 1.2          the same file       metal_top_lef
+Die area, top                       <= 4,115,300    4,115,223 um2       main-line run (goals)
+                                    um2
+Trigger latency, 1.3 netlist        <= 48 cycles    35                  metal_netlist_latency (merged bench),
+                                                                        sign-off bench
+Readout of one event                3,072 cycles    3,072               main-line run (bench)
+Samples per cycle per channel       2               2                   main-line run (bench)
+Scan, 1.3 top                       every           15,810 flops on 8   metal_scan_database
+                                    functional      chains; 42 spare
+                                    flop            flops listed off
+Static IR drop, top                 1.5%            0.11%               main-line run (ir)
+Power, top (typical)                -               215.12 mW           main-line run (power)
+Strict antennas, 1.3 top            0 markers       0                   metal_strict_antenna
+==================================  ==============  ==================  ========================================
+
+Status
+------
+
+Closed:
+
+* Releases 1.0 to 1.3, each signed off on its own configuration with the
+  project's checks (``runs/release_1_3.rst`` for the detail of each).
+* Sources merged at 1.3, with the released builds' sources derived from them
+  and byte-equal to those of the release 1.3 run (``make source-check``).
+* Every released GDS and netlist has a digest from the release 1.3 run
+  (R13-14), and ``make signoff`` compares each rebuild with it.
+* Clock survey at 6.0 ns on the merged sources, a measurement for the next
+  implementation (``runs/clock_survey.rst``).
+* The main-line run of ``c889329``: SIGNOFF PASS on all six, 95 of 95
+  steps, every rebuilt GDS and netlist equal to its digest
+  (``runs/main_1_3.rst``).
+
+Open and not checked:
+
+* No whole CI dry run has run on the final commit; the new CI steps ran
+  alone (``runs/main_1_3.rst``).
+* Release 1.3 cuts ten masks where the new nets alone would need fewer; the
+  held-wire route of the same fix keeps TopMetal1 and TopVia1 but is not
+  released (R13-8, ``runs/metal_held.rst``).
+* No capture patterns exist, so the test coverage of the used spares is not
+  counted (R13-10). No spares are reserved for the next ``REVISION`` value
+  (R13-18).
+* The 1.2 groups stand up to 157.4 um (tile) and 288.9 um (top) from a row
+  point, beyond the recomputed reach of 119 and 246 um (R12-4). No spare
+  flop has been used, so its clock leg is not shown (R12-2, R12-3). The
+  spares' effect on test coverage and the antenna budget of a fix leg are
+  open (R12-10, R12-16).
+* Mutant survivors: the tile's 10 (undecided proof), and in the 1.1 draw
+  26 and 32, and 92 in the control draw (``runs/mutants.rst``).
+* The scan simulation shifts the chains and does not capture.
+* Layer density is left to the chip's fill step (``runs/density_fill.rst``).
+* Design questions left as they are: each read takes its own snapshot
+  (R11-5), the use of ``HIT_TIME`` across chips (R11-20), the release not
+  visible in ``ID`` (R11-21).
+* The sign-off limits were compared with the requirements, and no item
+  misstates them.

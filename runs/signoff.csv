@@ -32,6 +32,23 @@ inari_trg_eco,setup_slack_ns,0.231386
 inari_trg_eco,synth_cells,6395
 inari_trg_eco,timed_endpoints,18900
 inari_trg_eco,wire_length_um,1.64936e+06
+inari_trg_fix,bench_readout_cycles,3072
+inari_trg_fix,bench_samples_per_cycle,2
+inari_trg_fix,bench_status_core_reset_cases,370
+inari_trg_fix,bench_trigger_latency,35
+inari_trg_fix,cell_area_um2,268197
+inari_trg_fix,core_area_um2,4.08029e+06
+inari_trg_fix,die_area_um2,4.11522e+06
+inari_trg_fix,excepted_endpoints,6992
+inari_trg_fix,exceptions,18
+inari_trg_fix,hold_slack_ns,0.074556
+inari_trg_fix,max_delays_ns,66.667
+inari_trg_fix,period_ns,6.667
+inari_trg_fix,power_mw,215.128
+inari_trg_fix,setup_slack_ns,0.212586
+inari_trg_fix,synth_cells,6397
+inari_trg_fix,timed_endpoints,18920
+inari_trg_fix,wire_length_um,1.66033e+06
 inari_trg_metal,bench_readout_cycles,3072
 inari_trg_metal,bench_samples_per_cycle,2
 inari_trg_metal,bench_trigger_latency,35

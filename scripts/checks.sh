@@ -253,7 +253,7 @@ fix_antenna() {
 }
 # The merged sources: derived released sources against their checksums, the
 # bench in the simulator, and every rebuilt GDS and netlist against the
-# release 1.3 run's digests
+# release runs' digests
 source_checks() {
     step source_check make -s source-check
     step source_bad_input env SOURCE_TEST_BUILD=build/checks/$list/sources_bad bash tests/digest/sources_bad_input.sh
@@ -350,7 +350,7 @@ signoff)
 
     # The merged sources, and every rebuilt GDS and netlist against its digest
     source_checks
-    digest_checks trg_tile inari_trg inari_trg_eco trg_tile_spare inari_trg_spare inari_trg_metal
+    digest_checks trg_tile inari_trg inari_trg_eco trg_tile_spare inari_trg_spare inari_trg_metal inari_trg_fix
     netlist_checks
 
     # The seven sign-offs in two lanes, and the strict antenna checks in a
