@@ -145,8 +145,13 @@ bars) with survivors 27 (``u_feeder.stage`` never reset) and 33
 (``!dropped`` stuck at 1 in ``u_core_ctrl.apply``) of the main draw, and 92
 (a constant of ``u_readout.active``) and 95 of the control draw. 95 sticks
 ``rst_in_n`` of ``u_cfg_core_reset``'s test-mode bypass at 0, which only
-``test_mode`` selects and the functional bench never drives. They are not
-chased here. In a development sign-off of the same layout, whose bench did
+``test_mode`` selects and the functional bench never drives. The scan shift
+check covers that input: ``tests/scan/bypass_bad_input.sh`` ties it low in a
+copy of the 1.4 top's netlist, and the check fails on the copy (``scan_tb:
+FAIL chain 5: the marker never came out``) and passes on the netlist as
+built. It runs in the 1.4 part of the check list
+(``fix_scan_bypass_bad_input``), added after the release run and run on its
+build. Survivors 27, 33 and 92 are not chased here. In a development sign-off of the same layout, whose bench did
 not yet hold the status reads, ``core_ready`` stuck at 1 survived; with the
 cases in ``handshake_resets`` it is caught.
 

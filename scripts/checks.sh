@@ -236,6 +236,8 @@ fix_checks() {
     step fix_scan_database env $fix_env SCAN_BUILD=build/checks/fix/scan \
         bash tests/scan/spare_database.sh inari_trg
     step fix_scan_shift env $fix_env SCAN_BUILD=build/checks/fix/shift bash tests/scan/run.sh inari_trg
+    step fix_scan_bypass_bad_input env $fix_env BYPASS_TEST_BUILD=build/checks/fix/bypass_bad \
+        bash tests/scan/bypass_bad_input.sh
     step fix_xcheck_rtl env XCHECK_BUILD=build/checks/fix/xcheck_rtl bash tests/xcheck/run.sh rtl build/fix/src/rtl
     step fix_xcheck_netlist env XCHECK_BUILD=build/checks/fix/xcheck \
         bash tests/xcheck/run.sh netlist "$top/6_final.v" "$tile/6_final.v"
