@@ -173,6 +173,19 @@ CI dry run: ``.ci/run`` in a fresh clone of ``c2177ee`` with an empty
 ``function_inari_trg_fix`` (lock, design and bench of the 1.4 sources, with
 the status reads in ``handshake_resets``) in 927 s.
 
+After the release run, bench cases for R14-1 were written: a shadow write
+and a ``COMMIT`` write held behind a commit, with ``rst_core_n`` asserted in
+each ``clk_core`` cycle from the ``COMMIT`` transfer to the held transfer,
+at 15 and 4 cycles. In the simulator they passed on the 1.4 sources (293
+cases in ``handshake_resets``, 2 s more), with the 12 runs, and failed on a
+copy of the register block that does not hold the write (``held shadow
+write completed at clk_cfg edge 73, before the commit's set was loaded``).
+A sign-off of the bench with them (design, bench, gatesim, coverage,
+mutants) was stopped after an hour: each of its four Verilator builds was
+still compiling the testbench's largest C++ file after 38 minutes, where
+the release run's whole bench check took 17. The cases are held back, and
+R14-1 stays open until they compile in sign-off's time.
+
 Not run here: a whole ``make signoff``. The sign-offs of the 1.0 tile and
 top, the 1.1 top, the 1.2 top and the 1.3 top were not run again. Their
 layouts and netlists equal the digests of the release 1.3 run, which signed
