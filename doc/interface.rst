@@ -124,7 +124,7 @@ driver must hold both buses stable from two edges before the apply edge
 until ``3*SECTIONS + 18`` edges after it, and may change them at any other
 time. After ``rst_core_n`` the tile runs with zero coefficients and the
 threshold at 16,777,215, so ``trig_local`` stays low until the first apply.
-The tile's first pair after reset is the one sampled at the second edge
+The tile's first pair after reset is the one sampled at the third edge
 after ``rst_core_n`` rises (the first in ``test_mode``). The section and
 tile vector files in ``tests/cases`` follow these rules, and their headers
 give the line format.
